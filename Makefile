@@ -1,0 +1,33 @@
+# Dianthus-DPD build
+
+SHELL := /bin/bash
+BUILD ?= build
+PYTHON ?= python3
+SIGNOFF_CONFIG := signoff/dpd.toml
+
+
+.PHONY: test model-test unit-test bench-signoff early check-floorplan signoff
+
+-include flow/flow.mk
+
+# Reference model
+model-test:
+	$(PYTHON) -m pytest -q model
+
+# Unit benches
+unit-test:
+	bash tests/datapath/run.sh
+	bash tests/lanes/run.sh
+	bash tests/engine/run.sh
+
+# Sign-off groups that need only the sources
+bench-signoff:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff-bench
+
+# Constraints and taps on the placed database
+early:
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_ODB) --out $(BUILD)/signoff-early
+
+# Whole test sequence, as CI runs it
+test:
+	bash scripts/run_tests.sh

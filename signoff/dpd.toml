@@ -1,0 +1,33 @@
+include = "signoff/dpd.limits.toml"
+design = "design.json"
+patience = 4
+
+# clk_cfg is derived from the same PLL as clk_core at a fixed 1:2 phase
+related_clocks = [["clk_core", "clk_cfg"]]
+
+[files]
+synth = "build/flow/results/asap7/dpd/base/1_2_yosys.v"
+odb = "build/flow/results/asap7/dpd/base/6_final.odb"
+gds = "build/flow/results/asap7/dpd/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/dpd_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/dpd_shift.sdc"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["sim/fakeram7_256x32.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["sim/fakeram_256x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after floorplan and stitched after global placement"
