@@ -1,0 +1,423 @@
+#!/usr/bin/env python3
+# Dianthus-DPD reference model
+
+import argparse
+import sys
+from dataclasses import dataclass, field
+
+ANTENNAS = 4
+TABLE_ENTRIES = 128
+CAPTURE_SAMPLES = 512
+UNITY = 16384
+CORDIC_WIDTH = 18
+CORDIC_ROTATIONS = 10
+INDEX_GAIN = 622
+INDEX_MAX = 127
+
+REG_CONFIG = 0x0004
+REG_LOOP_GAIN = 0x0020
+REG_TABLE_CONTROL = 0x0024
+REG_XTALK_TAP = 0x0100
+TABLE_WINDOW = 0x1000
+TABLE_WINDOW_END = 0x2000
+
+
+# Integer helpers
+
+def sat16(value):
+    return max(-32768, min(32767, value))
+
+
+def round_shift(value, shift):
+    if shift == 0:
+        return value
+    return (value + (1 << (shift - 1))) >> shift
+
+
+def signed(value, bits):
+    value &= (1 << bits) - 1
+    if value >> (bits - 1):
+        value -= 1 << bits
+    return value
+
+
+def pack(i, q):
+    return ((i & 0xFFFF) << 16) | (q & 0xFFFF)
+
+
+def unpack(word):
+    return signed(word >> 16, 16), signed(word, 16)
+
+
+def pack_tap(i, q):
+    return ((i & 0xFF) << 8) | (q & 0xFF)
+
+
+def _fits(value, bits):
+    return -(1 << (bits - 1)) <= value < (1 << (bits - 1))
+
+
+# Envelope index
+
+def envelope_index(y):
+    x_work = abs(y[0])
+    y_work = abs(y[1])
+    for i in range(CORDIC_ROTATIONS):
+        if y_work >= 0:
+            x_work, y_work = x_work + (y_work >> i), y_work - (x_work >> i)
+        else:
+            x_work, y_work = x_work - (y_work >> i), y_work + (x_work >> i)
+
+        # The pipeline has no guard bits beyond 18, so a value outside them is a model error.
+        if not (_fits(x_work, CORDIC_WIDTH) and _fits(y_work, CORDIC_WIDTH)):
+            raise OverflowError(f"CORDIC width exceeded at rotation {i} for {y}")
+
+    rounded = (x_work + 2) >> 2
+    return min(INDEX_MAX, (rounded * INDEX_GAIN) >> 16)
+
+
+# Crosstalk canceller
+
+def neighbours(antenna):
+    return [(side, antenna - 1 + 2 * side) for side in (0, 1) if 0 <= antenna - 1 + 2 * side < ANTENNAS]
+
+
+def cancel(sample, antenna, taps, histories):
+    acc_i = 128 * sample[0]
+    acc_q = 128 * sample[1]
+    for side, neighbour in neighbours(antenna):
+        for k, (tap_i, tap_q) in enumerate(taps[antenna][side]):
+            h_i, h_q = histories[neighbour][k]
+            acc_i -= tap_i * h_i - tap_q * h_q
+            acc_q -= tap_i * h_q + tap_q * h_i
+    return sat16((acc_i + 64) >> 7), sat16((acc_q + 64) >> 7)
+
+
+# Gain stage
+
+def apply_gain(x, x1, g0, g1):
+    z_i = x[0] * g0[0] - x[1] * g0[1] + x1[0] * g1[0] - x1[1] * g1[1]
+    z_q = x[0] * g0[1] + x[1] * g0[0] + x1[0] * g1[1] + x1[1] * g1[0]
+    return sat16((z_i + 8192) >> 14), sat16((z_q + 8192) >> 14)
+
+
+# Register state
+
+def unity_tables():
+    return [[(UNITY, 0)] * TABLE_ENTRIES, [(0, 0)] * TABLE_ENTRIES]
+
+
+@dataclass
+class Config:
+    xtalk_taps: int = 2
+    bypass: bool = True
+    loop_gain: tuple = (UNITY, 0)
+    taps: list = field(default_factory=list)
+    halves: list = field(default_factory=list)
+    active_half: list = field(default_factory=lambda: [0] * ANTENNAS)
+    table_valid: list = field(default_factory=lambda: [False] * ANTENNAS)
+
+    def __post_init__(self):
+        if not 1 <= self.xtalk_taps <= 3:
+            raise ValueError("XTALK_TAPS must be 1 to 3")
+        if not self.taps:
+            self.taps = [[[(0, 0)] * self.xtalk_taps for _ in (0, 1)] for _ in range(ANTENNAS)]
+
+        # Leave SRAM contents unknown until written, as in silicon
+        if not self.halves:
+            self.halves = [[[[None] * TABLE_ENTRIES for _ in (0, 1)] for _ in (0, 1)] for _ in range(ANTENNAS)]
+
+    def set_tap(self, antenna, side, k, value):
+        if k < self.xtalk_taps and (side, antenna - 1 + 2 * side) in neighbours(antenna):
+            self.taps[antenna][side][k] = value
+
+    def shadow(self, antenna, tap):
+        return self.halves[antenna][1 - self.active_half[antenna]][tap]
+
+    def active(self, antenna, tap):
+        return self.halves[antenna][self.active_half[antenna]][tap]
+
+    def swap(self, antenna):
+        self.active_half[antenna] ^= 1
+        self.table_valid[antenna] = True
+
+    def write(self, address, data):
+        address &= 0xFFFC
+        if address == REG_CONFIG:
+            self.bypass = bool(data & 1)
+        elif address == REG_LOOP_GAIN:
+            self.loop_gain = unpack(data)
+        elif address == REG_TABLE_CONTROL:
+            for antenna in range(ANTENNAS):
+                if data >> antenna & 1:
+                    self.swap(antenna)
+        elif REG_XTALK_TAP <= address < REG_XTALK_TAP + 0x80:
+            offset = address - REG_XTALK_TAP
+            tap = (signed(data >> 8, 8), signed(data, 8))
+            self.set_tap(offset // 0x20, offset // 0x10 % 2, offset // 4 % 4, tap)
+        elif TABLE_WINDOW <= address < TABLE_WINDOW_END:
+            offset = address - TABLE_WINDOW
+            antenna, tap, entry = offset // 0x400, offset // 0x200 % 2, offset // 4 % 0x80
+            self.shadow(antenna, tap)[entry] = unpack(data)
+        else:
+            raise ValueError(f"the model does not handle a write to 0x{address:04X}")
+
+    def gains(self, antenna, index, previous_index):
+        if self.bypass or not self.table_valid[antenna]:
+            return (UNITY, 0), (0, 0)
+        g0 = self.active(antenna, 0)[index]
+        g1 = self.active(antenna, 1)[previous_index]
+        if g0 is None or g1 is None:
+            raise ValueError(f"antenna {antenna} reads a table entry that was never written")
+        return g0, g1
+
+
+# Beat stream
+
+@dataclass
+class Beat:
+    cycle: int
+    antenna: int
+    sample: tuple
+    cancelled: tuple = (0, 0)
+    index: int = 0
+    output: tuple = (0, 0)
+    kept: bool = False
+
+
+def frame_instants(cycles):
+    """Return the set of cycles whose beats belong to whole instants, and the error count."""
+    kept = set()
+    errors = 0
+    current = []
+    for cycle, item in enumerate(list(cycles) + [None]):
+        if item is None:
+            if current:
+                errors += 1
+                current = []
+            continue
+
+        antenna = item[0]
+        if current and antenna == len(current):
+            current.append(cycle)
+        elif antenna == 0:
+            if current:
+                errors += 1
+            current = [cycle]
+        else:
+            errors += 1
+            current = []
+
+        if len(current) == ANTENNAS:
+            kept.update(current)
+            current = []
+    return kept, errors
+
+
+class Datapath:
+    def __init__(self, config):
+        self.config = config
+        self.reset()
+
+    def reset(self):
+        taps = self.config.xtalk_taps
+        self.histories = [[(0, 0)] * taps for _ in range(ANTENNAS)]
+        self.previous = [(0, 0)] * ANTENNAS
+        self.previous_index = [0] * ANTENNAS
+
+    def _push(self, antenna, sample):
+        self.histories[antenna] = [sample] + self.histories[antenna][:-1]
+
+    def run(self, cycles):
+        """Run one stream of cycles (None or (antenna, (I, Q))) and return its beats."""
+        cycles = list(cycles)
+        kept, errors = frame_instants(cycles)
+        self.instant_errors = errors
+
+        # Take each beat's neighbours after the next cycle's beat has entered its history
+        beats = []
+        pending = None
+        for cycle, item in enumerate(cycles + [None]):
+            if item is not None:
+                antenna, sample = item
+                self._push(antenna, sample)
+            if pending is not None:
+                pending.cancelled = cancel(pending.sample, pending.antenna, self.config.taps, self.histories)
+                self._gain(pending)
+                beats.append(pending)
+                pending = None
+            if item is not None:
+                pending = Beat(cycle, antenna, sample, kept=cycle in kept)
+        return beats
+
+    def _gain(self, beat):
+        antenna = beat.antenna
+        beat.index = envelope_index(beat.cancelled)
+        g0, g1 = self.config.gains(antenna, beat.index, self.previous_index[antenna])
+        beat.output = apply_gain(beat.cancelled, self.previous[antenna], g0, g1)
+        self.previous[antenna] = beat.cancelled
+        self.previous_index[antenna] = beat.index
+
+
+def lane_outputs(beats):
+    lanes = [[] for _ in range(ANTENNAS)]
+    for beat in beats:
+        if beat.kept:
+            lanes[beat.antenna].append(beat.output)
+    return lanes
+
+
+# Learning pass
+
+class PassFailed(Exception):
+    pass
+
+
+def reference_capture(beats, antenna, first_cycle, count=CAPTURE_SAMPLES):
+    """Mark the first beat of the antenna at or after first_cycle and capture it and the next count-1."""
+    samples = []
+    for beat in beats:
+        if beat.antenna != antenna or beat.cycle < first_cycle:
+            continue
+        if not beat.kept:
+            raise PassFailed(f"discarded beat of antenna {antenna} at cycle {beat.cycle}")
+        samples.append(beat.cancelled)
+        if len(samples) == count:
+            return samples
+    raise PassFailed("stream ended before the capture was complete")
+
+
+def fill(config, antenna):
+    if not config.table_valid[antenna]:
+        return unity_tables()
+    return [list(config.active(antenna, tap)) for tap in (0, 1)]
+
+
+def loop_product(gain, sample):
+    p_i = (gain[0] * sample[0] - gain[1] * sample[1] + 8192) >> 14
+    p_q = (gain[0] * sample[1] + gain[1] * sample[0] + 8192) >> 14
+    return p_i, p_q
+
+
+def pair_error(x, o, gain):
+    p = loop_product(gain, o)
+    return sat16(x[0] - p[0]), sat16(x[1] - p[1])
+
+
+def error_energy(reference, observation, gain, offset):
+    total = 0
+    for k in range(1, CAPTURE_SAMPLES - 1):
+        e = pair_error(reference[k], observation[k + offset], gain)
+        total += e[0] * e[0] + e[1] * e[1]
+    return total
+
+
+# Ties go to 0 first, then -1, then +1
+OFFSET_PREFERENCE = (0, -1, 1)
+
+
+def choose_offset(energies):
+    return min(OFFSET_PREFERENCE, key=lambda d: (energies[d], OFFSET_PREFERENCE.index(d)))
+
+
+def update_entry(entry, e, x, shift):
+    u_i = e[0] * x[0] + e[1] * x[1]
+    u_q = e[1] * x[0] - e[0] * x[1]
+    return sat16(entry[0] + round_shift(u_i, shift)), sat16(entry[1] + round_shift(u_q, shift))
+
+
+@dataclass
+class PassResult:
+    offset: int
+    energies: dict
+    tables: list
+
+
+def align(reference, observation, gain):
+    energies = {d: error_energy(reference, observation, gain, d) for d in OFFSET_PREFERENCE}
+    return choose_offset(energies), energies
+
+
+def update(reference, observation, gain, mu_shift, tables, offset):
+    t0 = list(tables[0])
+    t1 = list(tables[1])
+
+    # Update both taps of one pair before the next pair, as the engine does
+    for k in range(1, CAPTURE_SAMPLES - 1):
+        e = pair_error(reference[k], observation[k + offset], gain)
+        index = envelope_index(reference[k])
+        previous_index = envelope_index(reference[k - 1])
+        t0[index] = update_entry(t0[index], e, reference[k], mu_shift)
+        t1[previous_index] = update_entry(t1[previous_index], e, reference[k - 1], mu_shift)
+    return [t0, t1]
+
+
+def learn(reference, observation, gain, mu_shift, tables):
+    if len(reference) != CAPTURE_SAMPLES or len(observation) != CAPTURE_SAMPLES:
+        raise ValueError("captures must hold 512 samples each")
+    offset, energies = align(reference, observation, gain)
+    return PassResult(offset, energies, update(reference, observation, gain, mu_shift, tables, offset))
+
+
+# Case file reading
+
+def read_hex(path):
+    words = []
+    with open(path) as stream:
+        for number, line in enumerate(stream, 1):
+            text = line.split("//")[0].strip()
+            if not text:
+                continue
+            try:
+                words.append(int(text, 16))
+            except ValueError:
+                raise ValueError(f"{path}:{number}: not a hex word: {line.strip()}")
+    if not words or words[0] != len(words) - 1:
+        raise ValueError(f"{path}: the first word must count the words that follow")
+    return words[1:]
+
+
+def beats_from_words(words):
+    cycles = []
+    for word in words:
+        if word >> 36:
+            cycles.append((word >> 32 & 0xF, unpack(word & 0xFFFFFFFF)))
+        else:
+            cycles.append(None)
+    return cycles
+
+
+# Command line
+
+def main(argv=None):
+    parser = argparse.ArgumentParser(description="Dianthus-DPD reference model")
+    commands = parser.add_subparsers(dest="command", required=True)
+
+    index_command = commands.add_parser("index", help="envelope index of one sample")
+    index_command.add_argument("i", type=int)
+    index_command.add_argument("q", type=int)
+
+    stream_command = commands.add_parser("stream", help="lane outputs of a case's writes and beats")
+    stream_command.add_argument("writes")
+    stream_command.add_argument("beats")
+    stream_command.add_argument("--xtalk-taps", type=int, default=2)
+
+    args = parser.parse_args(argv)
+    if args.command == "index":
+        print(envelope_index((args.i, args.q)))
+        return 0
+
+    config = Config(xtalk_taps=args.xtalk_taps)
+    for word in read_hex(args.writes):
+        config.write(word >> 32, word & 0xFFFFFFFF)
+    datapath = Datapath(config)
+    beats = datapath.run(beats_from_words(read_hex(args.beats)))
+    print(f"beats {len(beats)}, instant errors {datapath.instant_errors}", file=sys.stderr)
+    for lane, samples in enumerate(lane_outputs(beats)):
+        for sample in samples:
+            print(f"{lane} {pack(*sample):08x}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,273 @@
+# Reference model directed tests
+
+import math
+import random
+
+import pytest
+
+import dpd_model as model
+
+# Run every test a second time on a deliberately wrong input, which must fail
+with_wrong_input = pytest.mark.parametrize(
+    "wrong",
+    [False, pytest.param(True, marks=pytest.mark.xfail(strict=True, raises=AssertionError))],
+    ids=["right", "wrong"],
+)
+
+UNITY = model.UNITY
+
+
+def instant(samples):
+    return [(antenna, sample) for antenna, sample in enumerate(samples)]
+
+
+def random_capture(seed, length=512, scale=12000):
+    generator = random.Random(seed)
+    return [(generator.randint(-scale, scale), generator.randint(-scale, scale)) for _ in range(length)]
+
+
+# Canceller
+
+@with_wrong_input
+def test_canceller_full_scale_saturates(wrong):
+    config = model.Config()
+    for antenna in (1, 2):
+        for side in (0, 1):
+            config.set_tap(antenna, side, 0, (1, 0))
+    neighbour = (32767, 0) if wrong else (-32768, 0)
+    stream = instant([neighbour, (32767, 0), neighbour, (0, 0)])
+    stream += instant([(32767, 0), (-32768, 0), (32767, 0), (0, 0)])
+
+    beats = model.Datapath(config).run(stream)
+
+    # 128*32767 + 2*32768 rounds to 33279, which must clip rather than wrap
+    assert beats[1].cancelled == (32767, 0)
+    assert beats[1].output == (32767, 0)
+    assert beats[5].cancelled == (-32768, 0)
+
+
+@with_wrong_input
+def test_canceller_uses_older_history(wrong):
+    config = model.Config()
+    config.set_tap(0, 1, 1, (-64, 32))
+    earlier = (7, 7) if wrong else (1000, -2000)
+    stream = instant([(0, 0), earlier, (0, 0), (0, 0)])
+    stream += instant([(0, 0), (7, 7), (0, 0), (0, 0)])
+
+    beats = model.Datapath(config).run(stream)
+
+    # Only tap 1 is set, so antenna 0 sees its neighbour's sample of the instant before
+    acc_i = -(-64 * 1000 - 32 * -2000)
+    acc_q = -(-64 * -2000 + 32 * 1000)
+    assert beats[4].cancelled == ((acc_i + 64) >> 7, (acc_q + 64) >> 7)
+    assert beats[4].cancelled == (0, -1250)
+
+
+# Instant framing
+
+@with_wrong_input
+def test_broken_instants_are_discarded(wrong):
+    a = (1, 1)
+    stream = instant([a, a, a, a])
+    stream += [(0, a), (1, a), None, (2, a), (3, a)]
+    stream += [(0, a), (1, a), (3, a)]
+    stream += [(0, a), (1, a), (0, a), (1, a), (2, a), (3, a)]
+    stream += [(2, a)]
+    stream += instant([a, a, a, a])
+    if wrong:
+        stream[2] = None
+
+    kept, errors = model.frame_instants(stream)
+
+    assert sorted(kept) == [0, 1, 2, 3, 14, 15, 16, 17, 19, 20, 21, 22]
+    assert errors == 6
+
+
+@with_wrong_input
+def test_discarded_beats_update_histories(wrong):
+    config = model.Config()
+    config.set_tap(1, 0, 1, (64, 0))
+    stale = (-4000, 600)
+    fresh = (2000, 2000)
+    stream = [None if wrong else (0, stale), (1, fresh), None]
+    stream += instant([(0, 0), fresh, (0, 0), (0, 0)])
+
+    lanes = model.lane_outputs(model.Datapath(config).run(stream))
+
+    # The discarded antenna 0 sample is h[0][1] for the kept instant
+    assert [len(lane) for lane in lanes] == [1, 1, 1, 1]
+    assert lanes[1][0] == (4000, 1700)
+
+
+@with_wrong_input
+def test_discarded_marked_sample_fails_pass(wrong):
+    a = (5, 5)
+    stream = instant([a, a, a, a]) * 2 + [(0, a), None] + instant([a, a, a, a]) * 600
+    beats = model.Datapath(model.Config()).run(stream)
+
+    try:
+        model.reference_capture(beats, 0, 10 if wrong else 8)
+        failed = False
+    except model.PassFailed:
+        failed = True
+
+    assert failed
+    assert len(model.reference_capture(beats, 0, 10)) == 512
+
+
+# Envelope index
+
+@with_wrong_input
+def test_index_limits(wrong):
+    assert model.envelope_index((0, 0)) == 0
+    for sample in [(32767, 32767), (-32768, -32768), (-32768, 0), (0, 32767)]:
+        assert model.envelope_index(sample) == 127
+
+    # Magnitudes just under 256 stay in bin 0
+    under = [(254, 0), (0, -254), (-179, 179), (250, 20)]
+    if wrong:
+        under.append((300, 20))
+    for sample in under:
+        assert model.envelope_index(sample) == 0, sample
+
+
+@with_wrong_input
+def test_index_within_one_step_of_magnitude(wrong):
+    generator = random.Random(20)
+    step = 240 if wrong else 256
+    for _ in range(20000):
+        scale = generator.choice([256, 4096, 32768])
+        sample = (generator.randrange(-scale, scale), generator.randrange(-scale, scale))
+        exact = min(127, math.floor(math.hypot(*sample) / step))
+        assert abs(model.envelope_index(sample) - exact) <= 1, sample
+
+
+# Gain stage
+
+@with_wrong_input
+def test_gain_stage_uses_previous_sample(wrong):
+    config = model.Config(bypass=False)
+    config.halves[1][1] = [[(8192, 0)] * 128, [(4096, -4096)] * 128]
+    config.swap(1)
+    first = (2000, 0) if wrong else (3000, 0)
+    stream = instant([(0, 0), first, (0, 0), (0, 0)])
+    stream += instant([(0, 0), (0, 8192), (0, 0), (0, 0)])
+
+    lanes = model.lane_outputs(model.Datapath(config).run(stream))
+
+    # G0 is one half, G1 is (0.25, -0.25) applied to the previous sample
+    assert lanes[1] == [(1500, 0), (750, 3346)]
+    assert lanes[0] == [(0, 0), (0, 0)]
+
+
+@with_wrong_input
+def test_bypass_is_identity(wrong):
+    config = model.Config(bypass=True)
+    config.halves[0][1] = [[(100, 100)] * 128, [(100, 100)] * 128]
+    config.swap(0)
+    config.bypass = not wrong
+    stream = [(antenna, sample) for antenna, sample in zip([0, 1, 2, 3] * 64, random_capture(5, 256, 32767))]
+
+    beats = model.Datapath(config).run(stream)
+
+    assert [beat.output for beat in beats] == [sample for _, sample in stream]
+
+
+# Learning pass
+
+@pytest.mark.parametrize("shift", [-1, 0, 1])
+@with_wrong_input
+def test_offset_search_finds_shift(shift, wrong):
+    source = random_capture(shift + 7, 514)
+    reference = source[1:513]
+
+    # Place o(k + shift) against x(k)
+    observation = [source[1 + k - shift] for k in range(512)]
+    expected = {-1: 0, 0: 1, 1: -1}[shift] if wrong else shift
+
+    result = model.learn(reference, observation, (UNITY, 0), 20, model.unity_tables())
+
+    assert result.energies[shift] == 0
+    assert result.offset == expected
+
+
+@with_wrong_input
+def test_offset_search_alternating_half_scale(wrong):
+    reference = [(16384, 0) if k % 2 == 0 else (-16384, 0) for k in range(512)]
+    late = [reference[1]] + reference[:-1]
+    gain = (UNITY, 0)
+
+    # Aligned: no error at offset 0 and a saturated error one sample either way
+    saturated = 255 * (32767 ** 2 + 32768 ** 2)
+    result = model.learn(reference, late if wrong else list(reference), gain, 20, model.unity_tables())
+    assert result.energies[0] == 0
+    assert result.energies[-1] == result.energies[1] == saturated
+    assert result.offset == 0
+
+    # One sample late: -1 and +1 both give zero error and -1 is taken
+    result = model.learn(reference, late, gain, 20, model.unity_tables())
+    assert result.energies[0] == saturated
+    assert result.energies[-1] == result.energies[1] == 0
+    assert result.offset == -1
+    assert result.tables == model.update(reference, late, gain, 20, model.unity_tables(), 1)
+
+
+@with_wrong_input
+def test_offset_tie_rule(wrong):
+    assert model.choose_offset({-1: 5, 0: 5, 1: 5}) == 0
+    assert model.choose_offset({-1: 5, 0: 6, 1: 5}) == -1
+    assert model.choose_offset({-1: 6, 0: 5, 1: 5}) == 0
+    assert model.choose_offset({-1: 6, 0: 7, 1: 4 if wrong else 6}) == -1
+
+
+@with_wrong_input
+def test_update_saturates_without_sign_flip(wrong):
+    assert model.update_entry((0x7FF0, 0), (1, 0), (0x20, 0), 0) == (0x7FFF, 0)
+    reference = [(8192, 0)] * 512
+    observation = [(16384, 0) if wrong else (0, 0)] * 512
+    tables = [[(0x7FF0, 0)] * 128, [(0x7FF0, 0)] * 128]
+
+    result = model.learn(reference, observation, (UNITY, 0), 20, tables)
+
+    index = model.envelope_index((8192, 0))
+    assert result.tables[0][index] == (0x7FFF, 0)
+    assert result.tables[1][index] == (0x7FFF, 0)
+
+
+@with_wrong_input
+def test_update_rounding(wrong):
+    reference = random_capture(3)
+    observation = [(sample[0] // 2, sample[1] // 2) for sample in reference]
+    gain = (UNITY, 0)
+    shift = 18
+
+    result = model.learn(reference, observation, gain, shift, model.unity_tables())
+
+    # Recompute one bin by hand with the pair errors of offset 0
+    index = model.envelope_index(reference[100])
+    bias = 0 if wrong else 1 << (shift - 1)
+    entry = (UNITY, 0)
+    for k in range(1, 511):
+        if model.envelope_index(reference[k]) != index:
+            continue
+        e = model.pair_error(reference[k], observation[k], gain)
+        u_i = e[0] * reference[k][0] + e[1] * reference[k][1]
+        u_q = e[1] * reference[k][0] - e[0] * reference[k][1]
+        entry = (model.sat16(entry[0] + ((u_i + bias) >> shift)), model.sat16(entry[1] + ((u_q + bias) >> shift)))
+    assert result.offset == 0
+    assert result.tables[0][index] == entry
+
+
+@with_wrong_input
+def test_unity_fill(wrong):
+    config = model.Config()
+    loaded = [[(1234, -55)] * 128, [(77, 88)] * 128]
+    config.halves[2][0] = loaded
+    config.table_valid[2] = wrong
+
+    tables = model.fill(config, 2)
+
+    assert tables[0] == [(UNITY, 0)] * 128
+    assert tables[1] == [(0, 0)] * 128
+    config.table_valid[2] = True
+    assert model.fill(config, 2) == loaded
