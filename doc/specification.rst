@@ -1,0 +1,623 @@
+==========================
+Dianthus-DPD specification
+==========================
+
+Dianthus-DPD predistorts four antenna streams for one four-element panel column
+of a 32T32R radio. Samples arrive from crest-factor reduction (CFR) as one
+interleaved stream on clk_core. A crosstalk canceller removes the coupling from
+each antenna's neighbours, a CORDIC finds each sample's envelope, and that
+envelope indexes a depth-two memory-polynomial gain table per antenna. Each
+antenna then leaves on its own DDR lane to the DAC. An update engine captures
+reference and observation samples, runs block LMS for one antenna at a time and
+swaps that antenna's tables between two of its samples. Software reaches the
+block through AXI4-Lite.
+
+The block is hardened flat in ASAP7 as ``dpd`` at 1.12 GHz. It holds about
+52,000 cells (estimate) and ten SRAMs. What you see at the pins and registers
+is given in the document "Dianthus-DPD interface". This document gives the
+design behind it, with its budgets, and the chip team's hand-off is in
+"Dianthus-DPD integration notes".
+
+Function
+========
+
+Data flow
+---------
+
+A beat carries one 32-bit sample (I in [31:16], Q in [15:0]) and a 2-bit
+antenna index. Four beats in antenna order 0, 1, 2, 3 in consecutive cycles form
+an instant. The datapath is time-shared, so it takes one antenna-sample per
+clk_core cycle and keeps a separate state for each antenna.
+
+.. code-block:: text
+
+   CFR stream -> input register -> crossbar -> canceller -> CORDIC -> table read
+              -> gain stage -> rounding and saturation -> lane FIFO (x4) -> DDR lane (x4)
+
+   observation lane -> capture -> observation FIFO -> update engine <- reference tap (canceller output)
+
+The crossbar keeps the last XTALK_TAPS samples of every antenna. A sample waits
+one cycle in it, until its upper neighbour of the same instant is in the input
+register, so the canceller sees both neighbours of one instant. The canceller
+forms 2·XTALK_TAPS complex products of 16-bit samples and 8-bit taps, subtracts
+their sum from the antenna's own sample, and rounds and saturates the result to
+16 bits. The CORDIC turns the cancelled sample into a 7-bit envelope index. The
+gain stage reads G0 at idx(n) and G1 at idx(n-1) from the active half of the
+antenna's two tables and forms x(n)·G0 + x(n-1)·G1. Bias rounding and
+saturation to 16 bits follow, and the result is written into the antenna's lane
+FIFO.
+
+XTALK_TAPS sets the number of canceller taps on each side and can be 1, 2 or
+3. The default is 2. It moves the size of the block more than any other
+parameter, but throughput and latency stay the same for every value.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Frequency
+     - Source
+     - Contents
+   * - clk_core
+     - clk_core
+     - 1.12 GHz
+     - SoC PLL
+     - datapath, table and capture SRAMs, update engine, FIFO write sides
+   * - clk_cfg
+     - clk_cfg
+     - 560 MHz
+     - SoC PLL, rising edges aligned with every second clk_core rising edge
+     - AXI4-Lite slave and registers
+   * - clk_tx
+     - clk_tx
+     - 491.52 MHz
+     - converter PLL, asynchronous to clk_core
+     - FIFO read sides, lane reader, DDR launch flops
+   * - clk_lane0 to clk_lane3
+     - dac0_clk to dac3_clk
+     - 491.52 MHz
+     - generated from clk_tx at the output pins
+     - forwarded lane clocks
+   * - clk_obs
+     - clk_obs
+     - 491.52 MHz
+     - observation ADC, asynchronous to every other clock
+     - DDR capture, observation FIFO write side
+   * - scan_clk
+     - scan_clk
+     - 100 MHz
+     - tester
+     - every scan flop, in scan shift only
+
+Throughput
+----------
+
+Four lanes of 245.76 MS/s need 983.04 M beats per second, which is 87.8% of
+the 1,120 M beats per second that clk_core can accept. The block accepts one
+beat in every cycle while its lane FIFOs have room.
+
+Units and latency
+=================
+
+Latency counts clk_core edges from the edge that loads a beat into the input
+register (edge 0) to the edge that writes the lane FIFO. The requirement is at
+most 24 edges, which is set by the TDD turnaround budget. The pipeline uses 20,
+so 4 cycles remain for a stage that timing later has to split.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Function
+     - Registers
+     - Edges
+   * - CFR input
+     - input register at the pins, instant check
+     - 1
+     - 0
+   * - crossbar
+     - per-antenna history, one cycle of wait for the upper neighbour
+     - 1
+     - 1
+   * - canceller
+     - products, sum and subtract, bias rounding and saturation
+     - 3
+     - 2 to 4
+   * - envelope CORDIC
+     - pre-rotation (5), five stages of two micro-rotations (6 to 10), bias rounding (11), gain and saturation to the index, duplicated at each SRAM pair (12)
+     - 8
+     - 5 to 12
+   * - table stage
+     - SRAM read (13), read data register (14)
+     - 2
+     - 13 to 14
+   * - gain stage
+     - two complex 16x16 products summed in carry-save, final add
+     - 3
+     - 15 to 17
+   * - output stage
+     - bias rounding (18), saturation (19)
+     - 2
+     - 18 to 19
+   * - lane FIFO
+     - write into the antenna's FIFO
+     - 1
+     - 20
+
+The CORDIC follows the structure of the CORDIC16 reference design (sections
+"cordic_pre_rotate_16.v", "cordic_round.v" and "gain_and_saturate.v"), cut down
+to fit the budget. Counting one register after the pre-rotation, one after every
+micro-rotation and rounding and a multi-register gain stage gives 25 to 29
+edges, so two micro-rotations share each stage, the working width is 18 bits,
+and the gain is a short constant (622/1024) applied in one stage. Ten
+micro-rotations keep the envelope within one index step of floor(\|y\|/256).
+
+Samples ride a delay line beside the CORDIC. Each antenna keeps x(n-1) and
+idx(n-1), so both taps of a sample are read in one cycle from one table half,
+and a swap is exact at a sample boundary. A per-antenna TABLE_VALID bit holds
+the gain stage at unity until that antenna's tables have been loaded and
+swapped.
+
+The two-rotation CORDIC stage and the multiplier stages are the longest paths.
+They can use SLVT cells within the limit of 35% of all cells.
+
+The measured port-to-FIFO latency for every antenna position is to be measured
+by the datapath unit bench.
+
+.. include:: arithmetic.rst
+
+Flow control
+============
+
+Each lane FIFO holds 16 samples of 33 bits (I, Q and the capture marker).
+cfr_ready is a register. It is low while any lane lacks room for every sample
+in flight plus two, and it changes only between instants. The depth is derived
+from what one lane must hold:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Share
+     - Entries
+     - Derivation
+   * - samples in flight
+     - 6
+     - Up to 24 beats (the latency bound) are in the pipeline when the room is judged. One beat in four belongs to the lane.
+   * - pointer synchronizers
+     - 3
+     - The read pointer reaches clk_core after one clk_tx and two clk_core cycles (about 4 ns), which is one sample at 4.07 ns a sample. The write pointer reaches clk_tx after one clk_core cycle, two synchronizer cycles and up to one cycle of sampling phase (about 7 ns), which is two samples at one write every 3.57 ns.
+   * - start level
+     - 2
+     - The lanes start once every FIFO holds two samples, so the read side runs two samples behind.
+   * - full-rate burst
+     - 5
+     - The rest of the 16 entries.
+
+At full rate a lane is written every 4 clk_core cycles (3.571 ns) and read every
+2 clk_tx cycles (4.069 ns). A 128-beat burst writes 32 samples per lane in
+114.3 ns, while 28.1 are read, so it leaves about four samples of excess
+against five free entries. The excess grows by 0.031 samples per beat, so a
+burst of up to about 160 beats passes without a stall, and a 256-beat burst
+(7.8 samples of excess) stalls. The peak-rate figure is therefore taken over a
+128-beat burst, and its goal is 1,000 beats per 1,000 cycles. Sustained traffic
+at 4 × 245.76 MS/s must see no stall cycle after start-up. A deeper FIFO needs
+this derivation to be redone.
+
+The observation FIFO holds 8 samples from clk_obs to clk_core. The engine takes
+one sample every clk_core cycle, so the FIFO never fills.
+
+Update engine
+=============
+
+The steps, the registers and the outcomes are given in "Dianthus-DPD
+interface", section "Learning pass". The arithmetic of the offset search and the
+update is in section "Arithmetic" above.
+
+The engine shares each table SRAM's single port with the datapath through a
+multiplexer in the wrapper. The CORDIC knows two cycles ahead which antenna the
+table stage will read, and the engine uses only the cycles in which that
+antenna's pair is not read (three in four at full rate). The engine computes
+idx(k) with its own iterative CORDIC, bit-exact with the pipeline. It updates
+one pair k at a time, each entry as a read-modify-write with saturation, so no
+forwarding is needed.
+
+The capture marker rides the lane FIFO, so the pairing of reference and
+observation does not depend on the FIFO fill. When the marked sample is
+launched on its lane, a toggle crosses from clk_tx to clk_obs through a
+two-flop synchronizer. It arrives in one of two clk_obs cycles, so the first
+captured observation sample can vary by one sample. The programmed OBS_DELAY
+covers the converter and analog path, and the offset search over -1, 0 and +1
+absorbs the uncertainty of the crossing.
+
+The duration of a pass is to be measured by the testbench's learning-pass run.
+
+Resets
+======
+
+Each domain has its own active-low reset. rst_core_n and rst_cfg_n are
+asynchronous at the pins and pass a two-flop synchronizer of plain flops, so
+they assert and release on a clock edge of their domain. rst_tx_n and rst_obs_n
+are driven synchronously to their own clocks, and their timing is constrained at
+the ports. They pass the same synchronizer, so the framing edge 0 (the first
+rising edge that samples the reset released) is the same in every run. The logic
+behind each synchronizer uses a synchronous reset, since ASAP7's scan flops have
+none. cfr_ready and the AXI ready and valid outputs are gated by their domain's
+synchronized reset. Clock-gate wrappers force their enable in reset, so the
+reset reaches every gated register. Every reset is also synchronized into each
+domain that shares a FIFO with it, and a FIFO clears both pointers while either
+of its domains is in reset.
+
+A reset of one domain alone has these effects:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Effect
+   * - rst_core_n
+     - The datapath is flushed, cfr_ready is low, the lane and observation FIFOs are cleared, and the lanes send zero until they restart together. A learning pass ends as failed without a swap. Table and capture window accesses answer SLVERR, including one outstanding when the reset asserts.
+   * - rst_cfg_n
+     - The AXI ready and valid outputs are low and the registers return to their reset values (bypass, taps zero). You assert it only together with the interconnect's reset.
+   * - rst_tx_n
+     - The lanes send zero, the lane FIFOs are cleared and samples in flight are dropped at the FIFO write. cfr_ready stays low until the clk_tx side is out of reset and the datapath is empty. A pass between marking and the end of both captures fails.
+   * - rst_obs_n
+     - The observation FIFO is cleared. A pass between marking and the end of both captures fails.
+
+A reset must last long enough for its synchronizer, for the reset's view in
+every other domain that it reaches, for the datapath flush where samples in
+flight must be dropped, and for three cycles of the slowest clock that it
+reaches, which clear the FIFO pointers and the clock-gate latches. The flush is
+the latency bound, 24 clk_core cycles (21.4 ns).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Synchronizer
+     - Other domains
+     - Flush
+     - Three slowest cycles
+     - Sum
+     - Minimum length
+   * - rst_core_n
+     - 1.8 ns
+     - 4.1 ns (clk_tx, clk_obs)
+     - 21.4 ns
+     - 6.1 ns (clk_tx)
+     - 33.4 ns
+     - 40 ns
+   * - rst_cfg_n
+     - 3.6 ns
+     - none
+     - 21.4 ns
+     - 5.4 ns (clk_cfg)
+     - 30.4 ns
+     - 40 ns
+   * - rst_tx_n
+     - 4.1 ns
+     - 1.8 ns (clk_core)
+     - 21.4 ns
+     - 6.1 ns (clk_tx)
+     - 33.4 ns
+     - 20 clk_tx cycles (40.7 ns)
+   * - rst_obs_n
+     - 4.1 ns
+     - 1.8 ns (clk_core)
+     - none
+     - 6.1 ns (clk_obs)
+     - 12.0 ns
+     - 20 clk_obs cycles (40.7 ns)
+
+rst_cfg_n includes the flush because a window access that the engine has
+already taken runs to its end on clk_core. rst_obs_n needs no flush, and it is
+given the figure of rst_tx_n. Every clock must run while a reset is asserted.
+
+Floorplan
+=========
+
+Outline
+-------
+
+The outline is 2:1 with the long edge south, sized for 53% starting utilization
+(standard cells and macros over the core area).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Estimate
+   * - standard cells
+     - 52,000 cells at about 0.125 µm² (flops about 0.3 µm², logic about 0.08 µm²): 6,500 µm²
+   * - table SRAMs
+     - 8 × fakeram7_256x32 of 8.36 × 42 µm: 2,809 µm²
+   * - capture SRAMs
+     - 2 × fakeram_256x64 of 16.72 × 42 µm: 1,404 µm²
+   * - core area
+     - (6,500 + 4,213) / 0.53 = 20,200 µm²
+   * - outline
+     - about 201 × 101 µm
+
+The cell count is an estimate, and the first synthesis settles the outline.
+
+SRAM row
+--------
+
+The table reads, the shadow-table writes and the capture SRAMs are the
+widest data, so the ten SRAMs form one row along the north edge, 42 µm deep,
+and the logic flows south from them to the lanes. The kit's SRAM pins are all on
+one long side of the macro. Each antenna's G0 and G1 SRAMs are placed as a
+mirrored pair with both pin sides facing a shared channel about 10 µm wide, and
+the two capture SRAMs are paired in the same way. The
+channel holds the pair's address, data and enable registers and its hold
+buffers, so the index, read-data and shadow-write buses never cross more than
+half the row in one clk_core cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Position, west to east
+     - Content
+     - Width
+   * - west end
+     - capture pair (reference, observation), near the engine and the AXI logic
+     - 43.4 µm
+   * - centre
+     - table pairs of antennas 0 and 1
+     - 2 × 26.7 µm
+   * - north centre
+     - clk_core pin, in the gap between the second and third pair
+     - about 6 µm
+   * - centre
+     - table pairs of antennas 2 and 3
+     - 2 × 26.7 µm
+
+With 2 µm halos the row takes about 173 µm and leaves about 28 µm at the east
+end for standard cells. The clk_core pin lies at the centre of the four table
+pairs, which carry most of the clock's SRAM load, about 110 µm from the west
+corner and so within 10 µm of the centre of the edge. Below the row about
+201 × 56 µm (11,300 µm²) remains for the logic, which the standard cells fill to
+about 57% (estimate).
+
+Logic placement
+---------------
+
+The placement follows the data flow from north to south:
+
+* the gain stage under the table pairs,
+* the CORDIC and the canceller below it,
+* the crossbar and the CFR input registers along the south edge at their byte
+  groups,
+* the lane FIFOs and readers behind their lanes,
+* the update engine, the register file and the AXI slave on the west side, next
+  to the capture SRAMs.
+
+Each lane's launch flops, XORs and output buffers are fenced within a few µm of
+the lane's pins, so that data and clock see the same wire. The observation
+capture flops are placed at the observation pins. The scripts find every macro,
+fence and pin group by query.
+
+Pins
+----
+
+The converter macro fixes the order of the 82 south pins, from west to east:
+
+.. code-block:: text
+
+   dac0 lane | cfr_data[7:0] | dac1 lane | cfr_data[15:8] | observation lane | clk_tx |
+   cfr_valid | cfr_ready | cfr_antenna[1:0] | cfr_data[23:16] | dac2 lane | cfr_data[31:24] | dac3 lane
+
+Inside each lane the order is data[0] to data[3], clock, data[4] to data[7], and
+the observation lane uses the same order with clk_obs. The CFR bytes therefore
+sit between the lanes, and their wires cross the lane launch logic on the way
+north. The fences keep the launch cells at the pins and leave routing channels
+between them for the CFR bytes. The AXI4-Lite ports, irq, clk_cfg, scan_clk,
+the resets and the test ports (138 pins) are on the west edge below the SRAM
+row. clk_core is the only north pin.
+
+Clocking
+========
+
+Clock roots
+-----------
+
+Every functional clock passes a clock multiplexer at its root that selects
+scan_clk while test_mode is 1. In the functional SDC, test_mode and scan_en are
+held at 0 by case analysis, and in the shift SDC at 1. clk_cfg is timed together
+with clk_core at their fixed 1:2 phase. The block uses no clock groups. Every
+crossing between asynchronous clocks has a ``set_max_delay
+-ignore_clock_latency`` of one clk_core period and a ``set_false_path -hold``,
+so the crossing's delay stays bounded.
+
+clk_core
+--------
+
+clk_core enters at the north centre and drives one tree, with SLVT clock
+buffers and the trunk on M5 to M7 with a double-width rule. The SRAM clock pins
+join the register tree. The targets are a skew of 80 ps and an insertion delay
+of 350 ps at SS. A stock RVT tree of this size reaches about 480 ps, so the
+insertion delay is budgeted by stage:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Budget
+     - Measured
+   * - pin and root multiplexer
+     - 50 ps
+     - to be measured
+   * - trunk from the north-centre pin to the region drivers
+     - 100 ps
+     - to be measured
+   * - tree to the leaves, SRAM clock pins included
+     - 170 ps
+     - to be measured
+   * - margin
+     - 30 ps
+     -
+   * - total
+     - 350 ps
+     - to be measured
+
+clk_cfg's tree is built to clk_core's insertion delay at the crossing
+registers, within 30 ps, since the two clocks are timed together and the
+difference adds directly to the skew of every crossing path.
+
+clk_tx and the lanes
+--------------------
+
+clk_tx enters at the south centre. After the root multiplexer, one leaf buffer
+for each lane drives that lane's 18 launch flops and nothing else, and another
+branch feeds the FIFO read sides and the lane reader. The insertion delay is at
+most 350 ps (to be measured).
+
+Every DAC pin, data and clock alike, is driven by a rising-edge flop and a
+falling-edge flop on the lane's leaf, an XOR2 of their outputs and an output
+buffer. Each flop loads its bit XORed with the other flop's output, so the pin
+changes exactly at a clock edge without a glitch. The lane clock uses constant
+bits 1 and 0. Data and clock leave through the same cells from one leaf, so
+every path to a pin is an ordinary flop-launched path and needs no timing
+exception. clk_laneN is a generated clock on dacN_clk with clk_tx as master,
+following both edges.
+
+The converter delays its clock by a quarter period (509 ps) and samples in the
+middle of each 1,017 ps bit, so the budget of ±120 ps between each data bit and
+its lane clock at the pins leaves 389 ps either side for the converter. The
+per-lane table of worst data-to-clock offsets at each corner and edge is to be
+measured on the final layout.
+
+clk_obs
+-------
+
+Observation data is valid from 350 ps before to 350 ps after each clk_obs edge
+at the pins and is captured without a trimmable delay. For a capture flop with
+clock insertion delay L and a data path d from the pin:
+
+.. code-block:: text
+
+   setup slack = 350 ps + L - d - t_setup
+   hold slack  = 350 ps - L + d - t_hold
+
+The hold slack shrinks towards d - t_hold as L approaches 350 ps, and with OCV
+it goes negative there. The capture flops are therefore on the first branch
+after the root multiplexer, 100 to 200 ps from the pin. This leaves a hold
+slack of 150 to 250 ps plus d - t_hold and a setup slack of at least 450 ps
+minus d and t_setup. The
+FIFO write side follows on later branches. The insertion delay is at most
+350 ps (to be measured).
+
+Scan
+====
+
+Scan flops replace the plain flops by script after floorplanning, and the
+chains are stitched by location after global placement. There are eight chains,
+from scan_in[N] to scan_out[N]:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Domain
+   * - 0 to 4
+     - clk_core
+   * - 5
+     - clk_cfg
+   * - 6
+     - clk_tx
+   * - 7
+     - clk_obs
+
+The chains of one domain are balanced in length (to be measured). No chain ends
+on a synchronizer's first stage, because the scan-out wire would load that flop
+and shorten its resolution time. In shift mode every root multiplexer selects
+scan_clk, the reset synchronizers are bypassed, and every clock gate is enabled
+through its test enable, which is tied to scan_en. At-speed capture is not a
+target, so there is no capture-mode SDC.
+
+Power
+=====
+
+The power grid uses these layers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layers
+     - Use
+   * - M1, M2
+     - followpins on every standard-cell row
+   * - M5, M6
+     - straps, as in the platform
+   * - M7, M8
+     - the block's mesh, with the supply pins on M8
+
+Signal routing stops at M7. The SoC feeds the block from M9 straps that cross
+the M8 supply pins at a pitch no wider than 40 µm, and the IR analysis places
+its sources only at those crossings. The static drop limit is 2.5% of the
+supply on each rail, within the block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Load
+     - Power
+   * - 8 table SRAMs at 1.5 mW each
+     - 12 mW (specified assumption)
+   * - 2 capture SRAMs at 3 mW each
+     - 6 mW (specified assumption)
+   * - logic, from the sustained workload's activity
+     - to be measured
+
+The SRAM views are typical-only, so every timing or power figure that rests on
+them is an estimate. Timing through the SRAMs carries a 10% derate.
+
+Verification
+============
+
+The Python reference model (``model/dpd_model.py``) is bit-exact with the
+section "Arithmetic" and the framing rules of the CFR stream. Its directed tests
+cover the arithmetic cases of the design review, and each of them is also run
+on a wrong input that must fail. The model writes the top-level test vectors into
+``tests/cases``.
+
+The top-level testbench drives the ports only and is written from this
+specification and the interface document. Its runs cover the sustained workload
+(which also gives the activity for power), a peak-rate burst, each reset alone
+in mid-traffic and all together, AXI accesses, learning passes and broken
+instants. The latency bound is checked on the datapath's own unit bench, where
+the FIFO write is visible.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Measured
+   * - port to FIFO write
+     - 24 edges
+     - to be measured
+   * - peak rate over a 128-beat burst
+     - 1,000 beats per 1,000 cycles
+     - to be measured
+   * - stall cycles at 4 × 245.76 MS/s
+     - 0
+     - to be measured
+   * - data to lane clock at the pins
+     - ±120 ps
+     - to be measured
+   * - clk_core skew
+     - 80 ps
+     - to be measured
+   * - insertion delay of clk_core, clk_tx and clk_obs
+     - 350 ps
+     - to be measured
+   * - SLVT share of cells
+     - 35%
+     - to be measured
+   * - static IR drop per rail
+     - 2.5%
+     - to be measured
