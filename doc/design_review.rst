@@ -1,0 +1,130 @@
+Dianthus-DPD design review
+==========================
+
+The design was reviewed before any RTL was written, by working concrete cases
+through it: area and pins against the floorplan, timing budgets across clock
+boundaries and corners, the clock and power plans, and the design's own hazards.
+Each finding below comes with the case that fails. Every fix is part of the
+specification and the interface document, and no requirement was relaxed.
+
+Findings R1 to R15 came from the first reading, and S1 to S6 from a second
+reading of the revised design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - An instant written to lanes 0 to 3 over four clk_core cycles let lane 3 start one or two clk_tx cycles after lane 0, so lane 3 sent I while lane 0 sent Q, or ran a whole sample late. After rst_obs_n alone the observation words paired up on either parity.
+     - high
+     - The four lanes start together on one even clk_tx count once every FIFO holds two samples, and are read in lockstep. I words leave on even counts of a counter started at the release of rst_tx_n, and observation I words are taken on even counts of a clk_obs counter.
+     - Testbench: all four lanes carry the same instant in the same clk_tx cycle with I on even counts, after start-up and after each reset, and the observation parity after rst_obs_n alone.
+   * - R2
+     - The reference was captured before the lane FIFO, whose fill varies by about 8 samples after a burst, so a fixed delay paired x(k) with the observation of x(k-8). One 64-bit word per pair would also have held the reference for the whole loop delay, because the SRAM has no write mask.
+     - high
+     - A capture marker rides the lane FIFO, and the observation capture starts OBS_DELAY samples after the marked sample is launched. Reference and observation go to separate capture SRAMs, two samples a word. A lane underflow fails the pass.
+     - Testbench: two passes with different FIFO fill give the same pairing, and the trained tables match the model word for word (vectors learn_unity and learn_saturate).
+   * - R3
+     - A 256-beat burst wrote 7.8 samples per lane more than the lanes drained, against 5 free entries of 16, so the peak rate came out at 955 to 996 beats per 1,000 cycles.
+     - medium
+     - The start level is two samples, the peak figure is taken over a 128-beat burst, and the specification derives the FIFO depth (section "Flow control").
+     - Testbench workload run: the peak figure is 1,000 beats per 1,000 cycles.
+   * - R4
+     - Own I at +32767, both neighbours at -32768 and taps of +1/128 gave 33279, which wrapped to -32257 after rounding to 16 bits.
+     - high
+     - The canceller saturates after rounding, and the tap format is stated.
+     - Model test test_canceller_full_scale_saturates, and vector dp_fullscale in the testbench.
+   * - R5
+     - A 12-bit AXI address reaches 4 KB, but the shadow tables alone take 4 KB and the capture SRAMs another 4 KB.
+     - medium
+     - A 16-bit address with a register block and two 4 KB windows.
+     - Testbench AXI run: the first and last word of each window and every register are written and read back.
+   * - R6
+     - rst_tx_n alone while lane 0 held samples 6 to 12 let the write side go on writing, so after the release the DAC replayed stale entries and the FIFO kept 18 entries of fill. rst_core_n alone left the reader 26 entries ahead.
+     - high
+     - Each reset is synchronized into the other domain of every FIFO, a FIFO clears both pointers while either side is in reset, samples in flight are dropped at the write, and the lanes restart together.
+     - Testbench: each reset alone in mid-traffic with the output checked against the model after the restart, and the resets at their minimum length, alone and together, from a random start and in each cycle of a FIFO transfer.
+   * - R7
+     - rst_core_n asserted between two edges with cfr_valid high left the registered cfr_ready at 1, so the source counted a beat that was lost. An AXI read of a table that was outstanding when rst_core_n asserted never got RVALID.
+     - high
+     - The ready and valid outputs are gated by their domain's synchronized reset (see S3). Window and engine accesses answer SLVERR while clk_core is in reset, including one outstanding when it asserts. rst_cfg_n is asserted only with the interconnect's reset.
+     - Testbench: an assertion that no handshake completes while its domain is in reset, an outstanding read at rst_core_n that returns SLVERR, and an access in the first cycle after each reset ends.
+   * - R8
+     - A G0 entry of 0x7FF0 plus an update of +0x20 gave 0x8010 and turned the gain's sign in that envelope bin.
+     - high
+     - The read-modify-write saturates each entry.
+     - Model test test_update_saturates_without_sign_flip, and vector learn_saturate in the testbench.
+   * - R9
+     - Beats 0(n), 1(n), 3(n), 0(n+1) gave lane 0 its sample n and lanes 1 to 3 none, so lane 0 ran one sample behind. A gap after antenna 0 gave it 25 cycles of latency.
+     - medium
+     - An instant is four beats in consecutive cycles, which the integration notes require and the testbench asserts. The samples of a broken instant carry a kill bit that suppresses their FIFO writes, a sticky error is set, and the framing restarts at the next antenna 0 beat.
+     - Model tests test_broken_instants_are_discarded and test_discarded_beats_update_histories, and vector dp_broken in the testbench (missing antenna, gap, out-of-order index, lanes still aligned, INSTANT_ERROR set).
+   * - R10
+     - Configuration registers behind a clock gate enabled by the write strobe never saw the synchronous reset and stayed unknown in a four-state run. A pass on an antenna whose TABLE_VALID was clear would have swapped in uninitialised gains.
+     - medium
+     - Clock-gate wrappers force their enable in reset, and the reset length counts the gate's latch. A pass on an antenna with TABLE_VALID clear fills the shadow half with unity gain.
+     - Icarus four-state run with no control output unknown after reset, model test test_unity_fill, and vector learn_unity in the testbench.
+   * - R11
+     - Counting the registers of the reference CORDIC (one after the pre-rotation, one after every stage and the rounding, and a multi-register gain stage) gave 25 to 29 cycles against the bound of 24.
+     - high
+     - A register-by-register budget of 20 edges: the crossbar one cycle after the input register, two micro-rotations per stage, a short gain constant for the index, and the index register duplicated at each SRAM pair.
+     - Datapath unit bench: port-to-FIFO latency for every antenna position, at most 24.
+   * - R12
+     - Two chained micro-rotations took about 779 ps of the 786 ps stage in LVT at SS before clock OCV and wire, and RVT missed by about 200 ps.
+     - medium
+     - An 18-bit working width, and SLVT cells on the CORDIC and multiplier stages within the 35% limit.
+     - Placed timing at SS with scan flops, clock gates, OCV and uncertainty, and the SLVT share script.
+   * - R13
+     - A capture flop with clk_obs arriving at 350 ps failed hold by 7.8 ps against data that is valid until 350 ps after the edge.
+     - medium
+     - The capture flops sit on the first branch after the root multiplexer, 100 to 200 ps from the pin.
+     - Sign-off timing of obs_data at both corners, and the insertion script.
+   * - R14
+     - A stock RVT clock tree of a 52,000-cell ASAP7 block reaches about 480 ps of insertion, and about 380 ps with LVT, the root multiplexer and a north-edge root, against 350 ps.
+     - medium
+     - SLVT clock buffers are set explicitly, clock wires are estimated on M5, and the insertion delay is budgeted stage by stage.
+     - The skew and insertion script after the first clock tree.
+   * - R15
+     - With a clock-as-data output multiplexer, the launch flop's path through the multiplexer's data pin was timed against the lane clock and gave 0.1·L + 87 ps, which is 122 ps at L = 350 ps.
+     - medium
+     - Every DAC pin uses the same XOR DDR structure of a rising-edge and a falling-edge flop on the lane's own leaf, so every path to a pin is flop-launched and needs no exception.
+     - The per-lane table of worst data-to-clock offset at each corner and edge, and sign-off's port budget on dac*_data*.
+   * - S1
+     - I/Q framing counted from an asynchronous release of rst_tx_n and rst_obs_n, so a release near a clock edge let the block and the converter disagree on which word is I.
+     - high
+     - rst_tx_n and rst_obs_n are released synchronously to their own clocks, with setup and hold constrained at the ports, and edge 0 is defined as the first rising edge that samples the reset released.
+     - Testbench: I on even counts from edge 0 after every rst_tx_n and rst_obs_n, and sign-off's input timing of both resets.
+   * - S2
+     - The launch event crosses to clk_obs with one cycle of uncertainty, so the observation capture could start one sample early or late and the update would pair every x(k) with the wrong observation.
+     - high
+     - The pass computes the error energy at pair offsets -1, 0 and +1 and uses the lowest, with 0 preferred over -1 and -1 over +1 on a tie.
+     - Model tests test_offset_search_finds_shift, test_offset_search_alternating_half_scale and test_offset_tie_rule, and the learning vectors, whose expected tables hold for all three alignments.
+   * - S3
+     - cfr_ready and the AXI handshake outputs were gated by an asynchronously asserted reset, so they could fall between two edges while a running source sampled them.
+     - high
+     - Reset synchronizers of plain flops with synchronous assertion drive both the domain's reset and the port gating, so every handshake output changes only at a clock edge.
+     - Testbench: an assertion that cfr_ready and the AXI handshakes change only at their clock edges, and sign-off output timing on those ports.
+   * - S4
+     - rst_tx_n dropped the marked sample, so the launch event never came and the pass hung, and a discarded sample during capture shifted the pairing, so the pass swapped in wrong tables.
+     - high
+     - rst_tx_n, rst_obs_n or a discarded sample of the antenna between marking and the end of both captures ends the pass as failed, with its cause in LEARN_STATUS and no swap.
+     - Model test test_discarded_marked_sample_fails_pass, and testbench passes with rst_tx_n, rst_obs_n and a broken instant during capture, each reporting its cause with the tables unchanged.
+   * - S5
+     - Declaring the clock pairs as asynchronous groups removed every path between them from timing, including the set_max_delay limits on the crossings, so a Gray pointer's bits could arrive more than a cycle apart.
+     - high
+     - The constraints use no clock groups. Each crossing has set_max_delay -ignore_clock_latency of one clk_core period and set_false_path -hold.
+     - Sign-off clock-domain crossing and timing checks, and the CI flow, which fails on an unconstrained endpoint.
+   * - S6
+     - A software access to the shadow tables of the antenna of a running pass had no defined outcome and could corrupt the update or the swap.
+     - medium
+     - From step 1 to step 5 a table window access to that antenna answers SLVERR with read data 0, and a software swap of that antenna is refused and sets STATUS.SWAP_REFUSED.
+     - Testbench: table reads, writes and a swap of the pass antenna during a pass, with a swap of another antenna in the same write.
+
+Note also that the kit's SRAM simulation models OR their writes into the array
+and drive unknown data while ce_in is low. The SRAM wrappers therefore use the
+project's own behavioural models in every simulation.
