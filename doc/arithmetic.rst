@@ -28,7 +28,7 @@ Crosstalk canceller
 -------------------
 
 Each antenna a keeps the last XTALK_TAPS samples that it received, h[a][0] the
-latest. Every beat updates the history of the antenna that it carries, whether
+latest, all 0 after reset. Every beat updates the history of the antenna that it carries, whether
 it is later discarded or not. For a beat of antenna a with sample x, accepted in
 cycle t, the neighbour values are taken from the histories as they stand after
 the beat of cycle t+1 (if any) has been applied. For each existing neighbour b
@@ -60,7 +60,7 @@ working width.
    R = (X + 2) >>> 2                        bias rounding to 16 bits
    idx = min(127, (R * 622) >>> 16)         gain 622/1024 ~ 1/1.64676, saturated
 
-The result is floor(|y| / 256) to within one step, limited to 127.
+The result is ``floor(|y| / 256)`` to within one step, limited to 127.
 
 Gain stage and output
 ---------------------

@@ -330,7 +330,7 @@ ignore writes.
      - TABLE_CONTROL
      - WO
      - 0x00000000
-     - [3:0] SWAP: write 1 to swap the halves of that antenna's tables; reads 0
+     - [3:0] SWAP: write 1 to swap the halves of that antenna's tables and set its TABLE_VALID; reads 0
    * - 0x0028
      - TABLE_STATUS
      - RO
@@ -376,8 +376,8 @@ Memory windows
      -
      - DECERR
 
-A window access takes a free cycle of the memory and completes within 40
-clk_core cycles when no learning pass uses the same memory.
+A window access takes a free cycle of the memory and completes within 24
+clk_core cycles.
 
 Errors
 ------
@@ -431,7 +431,7 @@ Requests that meet
    * - capture and capture window read
      - the read answers SLVERR while the pass is busy (see Errors)
    * - reset during an AXI transfer
-     - rst_cfg_n drops the transfer; rst_core_n answers SLVERR to a window access in progress
+     - rst_cfg_n drops the transfer, and a window write that has already reached the memory may or may not land; rst_core_n answers SLVERR to a window access in progress
    * - START while BUSY
      - ignored
 
@@ -459,6 +459,8 @@ these steps:
 
 The pass sets STATUS.PASS_DONE when it ends with a swap. It ends as failed, sets
 STATUS.PASS_FAILED and the cause in LEARN_STATUS, and swaps nothing, when one of
-these happens between marking and the end of both captures: a lane underflow, a
-discarded beat of the antenna, rst_tx_n or rst_obs_n. rst_core_n and ABORT end a
-pass at any step.
+these happens: a discarded beat of the antenna between marking and the end of
+the reference capture, rst_tx_n or rst_obs_n between marking and the end of both
+captures, or a lane underflow between the launch of the marked sample and the end
+of both captures. rst_core_n and ABORT end a pass at any step. The CFR stream
+must therefore run at its sample rate from START until the captures end.
