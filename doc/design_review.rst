@@ -27,7 +27,7 @@ reading of the revised design.
    * - R2
      - The reference was captured before the lane FIFO, whose fill varies by about 8 samples after a burst, so a fixed delay paired x(k) with the observation of x(k-8). One 64-bit word per pair would also have held the reference for the whole loop delay, because the SRAM has no write mask.
      - high
-     - A capture marker rides the lane FIFO, and the observation capture starts OBS_DELAY samples after the marked sample is launched. Reference and observation go to separate capture SRAMs, two samples a word. A lane underflow fails the pass.
+     - A capture marker rides the lane FIFO, and the observation capture starts OBS_DELAY samples after the marked sample is launched. Reference and observation go to separate capture SRAMs, two samples a word. A lane underflow after the marked sample's launch fails the pass.
      - Testbench: two passes with different FIFO fill give the same pairing, and the trained tables match the model word for word (vectors learn_unity and learn_saturate).
    * - R3
      - A 256-beat burst wrote 7.8 samples per lane more than the lanes drained, against 5 free entries of 16, so the peak rate came out at 955 to 996 beats per 1,000 cycles.
@@ -112,7 +112,7 @@ reading of the revised design.
    * - S4
      - rst_tx_n dropped the marked sample, so the launch event never came and the pass hung, and a discarded sample during capture shifted the pairing, so the pass swapped in wrong tables.
      - high
-     - rst_tx_n, rst_obs_n or a discarded sample of the antenna between marking and the end of both captures ends the pass as failed, with its cause in LEARN_STATUS and no swap.
+     - A discarded sample of the antenna before the reference capture ends, or rst_tx_n or rst_obs_n before both captures end, ends the pass as failed, with its cause in LEARN_STATUS and no swap.
      - Model test test_discarded_marked_sample_fails_pass, and testbench passes with rst_tx_n, rst_obs_n and a broken instant during capture, each reporting its cause with the tables unchanged.
    * - S5
      - Declaring the clock pairs as asynchronous groups removed every path between them from timing, including the set_max_delay limits on the crossings, so a Gray pointer's bits could arrive more than a cycle apart.

@@ -34,9 +34,9 @@ broken one is not the same as it would have been after a clean stream.
 
 At 4 × 245.76 MS/s the stream uses 87.8% of the clk_core cycles, and the block
 accepts it without a stall once running. The lanes underflow whenever the
-source falls behind, and an underflow between marking and the end of both
-captures fails a learning pass. You should therefore keep the stream at its full
-sample rate while a pass runs.
+source falls behind, and an underflow between the launch of the marked sample
+and the end of both captures fails a learning pass. You must therefore keep the
+stream at its full sample rate from START until the captures end.
 
 Clocks
 ------

@@ -293,7 +293,7 @@ the latency bound, 24 clk_core cycles (21.4 ns).
    * - rst_cfg_n
      - 3.6 ns
      - none
-     - 21.4 ns
+     - 21.4 ns (window access)
      - 5.4 ns (clk_cfg)
      - 30.4 ns
      - 40 ns
@@ -312,9 +312,9 @@ the latency bound, 24 clk_core cycles (21.4 ns).
      - 12.0 ns
      - 20 clk_obs cycles (40.7 ns)
 
-rst_cfg_n includes the flush because a window access that the engine has
-already taken runs to its end on clk_core. rst_obs_n needs no flush, and it is
-given the figure of rst_tx_n. Every clock must run while a reset is asserted.
+For rst_cfg_n the same 21.4 ns covers a window access that the engine has
+already taken, which runs to its end on clk_core within 24 cycles. rst_obs_n
+needs no flush, and it is given the figure of rst_tx_n. Every clock must run while a reset is asserted.
 
 Floorplan
 =========
