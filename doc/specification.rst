@@ -49,7 +49,7 @@ FIFO.
 
 XTALK_TAPS sets the number of canceller taps on each side and can be 1, 2 or
 3. The default is 2. It moves the size of the block more than any other
-parameter, but throughput and latency stay the same for every value.
+parameter, while the throughput stays the same for every value.
 
 Clocks
 ------
