@@ -3,8 +3,8 @@ Dianthus-DPD design review
 
 The design was reviewed before any RTL was written, by working concrete cases
 through it: area and pins against the floorplan, timing budgets across clock
-boundaries and corners, the clock and power plans, and the design's own hazards.
-Each finding below comes with the case that fails. Every fix is part of the
+boundaries and corners, the clock trees and the power grid, and the design's
+own hazards. Each finding below comes with the case that fails. Every fix is part of the
 specification and the interface document, and no requirement was relaxed.
 
 Findings R1 to R15 came from the first reading, and S1 to S6 from a second

@@ -105,8 +105,8 @@ Units and latency
 
 Latency counts clk_core edges from the edge that loads a beat into the input
 register (edge 0) to the edge that writes the lane FIFO. The requirement is at
-most 24 edges, which is set by the TDD turnaround budget. The pipeline uses 20,
-so 4 cycles remain for a stage that timing later has to split.
+most 24 edges, which is set by the TDD turnaround budget. The FIFO write falls
+on edge 20, so 4 cycles remain for a stage that timing later has to split.
 
 .. list-table::
    :header-rows: 1
