@@ -97,10 +97,9 @@ module dpd_obs_capture (
   assign event_seen = event_now ^ event_last;
 
   // Run the capture
-  // obs_delay is quasi-static. It is loaded once, when the synchronized arm
-  // is first seen, and must be stable from before the arm until then. A core
-  // reset stops the capture but not the framing, which only rst_obs_n
-  // restarts.
+  // obs_delay comes from clk_core and is held there while the arm is high.
+  // It is loaded once, when the synchronized arm is first seen. A core reset
+  // stops the capture but not the framing, which only rst_obs_n restarts.
   always_ff @(posedge clk) begin
     if (rst | core_rst) begin
       state <= IDLE;

@@ -20,10 +20,20 @@ module dpd_observation (
   output logic        obs_failed
 );
 
+  logic [15:0] delay_held;
   logic        push;
   logic [31:0] push_data;
   logic        fifo_valid;
   logic [9:0]  received;
+
+  // Hold OBS_DELAY while armed
+  // The register may be written at any time. This copy changes only while
+  // the arm is low, so clk_obs reads a stable value when the arm reaches it.
+  always_ff @(posedge clk_core) begin
+    if (~capture_arm) begin
+      delay_held <= obs_delay;
+    end
+  end
 
   // Capture on clk_obs
   dpd_obs_capture u_capture (
@@ -33,7 +43,7 @@ module dpd_observation (
     .obs_data(obs_data),
     .capture_arm(capture_arm),
     .launch_event(launch_event),
-    .obs_delay(obs_delay),
+    .obs_delay(delay_held),
     .push(push),
     .push_data(push_data)
   );

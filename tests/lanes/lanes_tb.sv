@@ -679,7 +679,11 @@ module lanes_tb;
     event_next_edge = -1;
     core_cycles(4);
     capture_arm = 1'b1;
-    core_cycles(8);
+    core_cycles(1);
+
+    // Rewrite OBS_DELAY while armed, which must not change the capture
+    obs_delay = 16'($urandom_range(0, 65535));
+    core_cycles(7);
     mark_lane = $urandom_range(0, 3);
     mark_instant = next_instant[mark_lane] + 3;
     note($sformatf("capture with OBS_DELAY %0d, marker on lane %0d instant %0d", delay, mark_lane, mark_instant));
