@@ -1,0 +1,1162 @@
+// Table update engine
+
+module dpd_engine #(
+  parameter int ENG_READ_LATENCY = 3
+) (
+  input  logic             clk,
+  input  logic             rst,
+  input  logic             scan_en,
+
+  input  logic             win_req,
+  input  logic [2:0]       win_op,
+  input  logic [11:0]      win_addr,
+  input  logic [31:0]      win_wdata,
+  output logic             win_ack,
+  output logic             win_error,
+  output logic [31:0]      win_rdata,
+  input  logic [31:0]      loop_gain,
+
+  output logic             pass_busy,
+  output logic [2:0]       pass_step,
+  output logic             pass_failed,
+  output logic [4:0]       pass_fail_cause,
+  output logic [1:0]       pass_offset,
+  output logic [3:0]       table_valid,
+  output logic [3:0]       active_half,
+  input  logic             instant_error,
+  input  logic             underflow,
+  output logic [1:0]       instant_error_event,
+  output logic [1:0]       underflow_event,
+
+  input  logic [3:0]       eng_free,
+  output logic [3:0]       eng_req,
+  output logic [3:0]       eng_we,
+  output logic [3:0]       eng_tap,
+  output logic [3:0][7:0]  eng_addr,
+  output logic [3:0][31:0] eng_wdata,
+  input  logic [3:0][31:0] eng_rdata,
+
+  output logic             capture_start,
+  output logic             capture_stop,
+  output logic [1:0]       capture_antenna,
+  input  logic             capture_done,
+  input  logic [3:0]       capture_fail,
+  output logic             ref_rd_en,
+  output logic [7:0]       ref_rd_addr,
+  input  logic [63:0]      ref_rd_data,
+  output logic             obs_rd_en,
+  output logic [7:0]       obs_rd_addr,
+  input  logic [63:0]      obs_rd_data
+);
+
+  localparam logic [2:0] OP_READ = 3'd0;
+  localparam logic [2:0] OP_WRITE = 3'd1;
+  localparam logic [2:0] OP_SWAP = 3'd2;
+  localparam logic [2:0] OP_START = 3'd3;
+  localparam logic [2:0] OP_ABORT = 3'd4;
+
+  localparam logic [31:0] UNITY_GAIN = 32'h40000000;
+
+  // Pipeline depths
+  // ALIGN_PERIOD is the shortest k spacing at which the next k's P issues clear the
+  // previous k's SQ issues and its x(k) has been used.
+  localparam int MUL_LATENCY = 3;
+  localparam int ERROR_LATENCY = 2;
+  localparam int ALIGN_PERIOD = MUL_LATENCY + ERROR_LATENCY + 4;
+  localparam int WRITE_DRAIN = 3;
+  localparam int LAST_K = 510;
+
+  typedef enum logic [3:0] {
+    P_IDLE,
+    P_FILL,
+    P_CAPTURE,
+    P_ALIGN,
+    P_ALIGN_DRAIN,
+    P_CHOOSE,
+    P_UPDATE,
+    P_SWAP
+  } pass_state_t;
+
+  typedef enum logic [2:0] {
+    F_READ0,
+    F_READ1,
+    F_WAIT,
+    F_WRITE0,
+    F_WRITE1
+  } fill_state_t;
+
+  typedef enum logic [2:0] {
+    U_FETCH,
+    U_INDEX,
+    U_READ0,
+    U_READ1,
+    U_WAIT,
+    U_SUM,
+    U_WRITE0,
+    U_WRITE1
+  } update_state_t;
+
+  typedef enum logic [2:0] {
+    W_IDLE,
+    W_DECODE,
+    W_TABLE,
+    W_TABLE_WAIT,
+    W_CAPTURE,
+    W_CAPTURE_WAIT,
+    W_ACK
+  } window_state_t;
+
+  typedef enum logic [2:0] {
+    K_P_ALIGN,
+    K_P_UPDATE,
+    K_SQUARE,
+    K_U0,
+    K_U1
+  } kind_t;
+
+  function automatic logic [15:0] sat16(input logic signed [35:0] value);
+    if (value > 36'sd32767) begin
+      return 16'h7FFF;
+    end else if (value < -36'sd32768) begin
+      return 16'h8000;
+    end else begin
+      return value[15:0];
+    end
+  endfunction
+
+  function automatic logic [31:0] half_word(input logic [63:0] word, input logic upper);
+    return upper ? word[63:32] : word[31:0];
+  endfunction
+
+  // Pass state
+  pass_state_t        pass_state;
+  fill_state_t        fill_state;
+  update_state_t      update_state;
+  logic [1:0]         pass_antenna;
+  logic [3:0]         pass_onehot;
+  logic               start_pass;
+  logic               abort_pass;
+  logic               end_pass;
+  logic               end_failed;
+  logic [4:0]         end_cause;
+  logic [6:0]         fill_entry;
+  logic [8:0]         k;
+  logic [8:0]         k_minus;
+  logic [8:0]         k_plus;
+  logic [3:0]         phase;
+  logic [1:0]         drain_count;
+  logic [6:0]         index_prev;
+
+  // Pass parameters
+  logic signed [15:0] gain_i;
+  logic signed [15:0] gain_q;
+  logic [5:0]         round_shift;
+  logic [34:0]        round_bias;
+
+  // Table requests of the pass
+  logic               pass_want;
+  logic               pass_want_we;
+  logic               pass_want_tap;
+  logic [7:0]         pass_want_addr;
+  logic [31:0]        pass_want_wdata;
+  logic               pass_issue;
+  logic               pass_req_q;
+  logic               pass_we_q;
+  logic               pass_tap_q;
+  logic [7:0]         pass_addr_q;
+  logic [31:0]        pass_wdata_q;
+  logic               return_in;
+  logic [ENG_READ_LATENCY:1] return_valid;
+  logic [ENG_READ_LATENCY:1] return_tap;
+  logic               return_now;
+  logic [31:0]        table_old0;
+  logic [31:0]        table_old1;
+  logic               table_old1_ready;
+  logic [31:0]        table_new0;
+  logic [31:0]        table_new1;
+  logic               pass_swap;
+
+  // Sample fetch
+  logic               fetch_active;
+  logic               fetch_read_a;
+  logic               fetch_read_b;
+  logic               fetch_take_a;
+  logic               fetch_take_b;
+  logic [31:0]        x_cur;
+  logic [31:0]        x_prev;
+  logic [31:0]        o_minus;
+  logic [31:0]        o_zero;
+  logic [31:0]        o_plus;
+  logic [31:0]        o_chosen;
+
+  // Multiplier pipeline
+  logic               seq_issue;
+  kind_t              seq_kind;
+  logic [1:0]         seq_offset;
+  logic [31:0]        seq_b;
+  logic               auto_issue;
+  kind_t              auto_kind;
+  logic               u1_pending;
+  logic               s0_valid;
+  kind_t              s0_kind;
+  logic [1:0]         s0_offset;
+  logic               s0_conj;
+  logic signed [15:0] s0_a_i;
+  logic signed [15:0] s0_a_q;
+  logic signed [15:0] s0_b_i;
+  logic signed [15:0] s0_b_q;
+  logic               s1_valid;
+  kind_t              s1_kind;
+  logic [1:0]         s1_offset;
+  logic               s1_conj;
+  logic signed [23:0] s1_hi [4];
+  logic signed [24:0] s1_lo [4];
+  logic               s2_valid;
+  kind_t              s2_kind;
+  logic [1:0]         s2_offset;
+  logic               s2_conj;
+  logic signed [31:0] s2_product [4];
+  logic               s3_valid;
+  kind_t              s3_kind;
+  logic [1:0]         s3_offset;
+  logic signed [32:0] s3_i;
+  logic signed [32:0] s3_q;
+  logic               e1_valid;
+  kind_t              e1_kind;
+  logic [1:0]         e1_offset;
+  logic signed [19:0] e1_i;
+  logic signed [19:0] e1_q;
+  logic signed [20:0] e2_diff_i;
+  logic signed [20:0] e2_diff_q;
+  logic               e2_valid;
+  kind_t              e2_kind;
+  logic [1:0]         e2_offset;
+  logic [31:0]        e2_error;
+  logic               r1_valid;
+  kind_t              r1_kind;
+  logic signed [34:0] r1_i;
+  logic signed [34:0] r1_q;
+  logic signed [34:0] delta0_i;
+  logic signed [34:0] delta0_q;
+  logic signed [34:0] delta1_i;
+  logic signed [34:0] delta1_q;
+  logic               delta1_ready;
+  logic               pipe_busy;
+
+  // Error energy
+  logic [40:0]        energy [3];
+  logic [1:0]         chosen_offset;
+
+  // Envelope index
+  logic               cordic_start;
+  logic [6:0]         cordic_index;
+  logic               cordic_done;
+
+  // Window accesses
+  window_state_t      win_state;
+  logic [2:0]         win_op_q;
+  logic [11:0]        win_addr_q;
+  logic [31:0]        win_wdata_q;
+  logic [1:0]         win_antenna;
+  logic               win_in_table;
+  logic               win_in_capture;
+  logic [2:0]         win_count;
+  logic               win_issue;
+  logic               win_req_q;
+  logic               win_we_q;
+  logic               win_tap_q;
+  logic [7:0]         win_table_addr_q;
+  logic [31:0]        win_table_wdata_q;
+  logic [3:0]         win_swap;
+  logic [3:0]         win_refused;
+
+  // Capture memory reads
+  logic               seq_ref_rd;
+  logic               seq_obs_rd;
+  logic [7:0]         seq_ref_addr;
+  logic [7:0]         seq_obs_addr;
+
+  // Bank clocks
+  logic               arith_clk;
+  logic               arith_enable;
+  logic               energy_clk;
+  logic               energy_enable;
+  logic               table_clk;
+  logic               table_enable;
+  logic               window_clk;
+  logic               window_enable;
+
+  assign pass_busy = (pass_state != P_IDLE);
+  assign pass_onehot = 4'b0001 << pass_antenna;
+  assign capture_antenna = pass_antenna;
+
+  always_comb begin
+    case (pass_state)
+      P_FILL: pass_step = 3'd1;
+      P_CAPTURE: pass_step = 3'd2;
+      P_ALIGN, P_ALIGN_DRAIN, P_CHOOSE: pass_step = 3'd3;
+      P_UPDATE: pass_step = 3'd4;
+      P_SWAP: pass_step = 3'd5;
+      default: pass_step = 3'd0;
+    endcase
+  end
+
+  // Hold status events for the clk_cfg side
+  // Every event stays visible for two clk_core cycles, so exactly one clk_cfg edge sees it.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      instant_error_event <= 2'd0;
+      underflow_event <= 2'd0;
+    end else begin
+      instant_error_event <= {instant_error_event[0], instant_error};
+      underflow_event <= {underflow_event[0], underflow};
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Window accesses from clk_cfg
+  // ---------------------------------------------------------------------------
+
+  assign win_antenna = win_addr_q[9:8];
+  assign win_in_table = (win_addr_q[11:10] == 2'b01);
+  assign win_in_capture = (win_addr_q[11:10] == 2'b10);
+  assign win_ack = (win_state == W_ACK);
+  assign win_issue = (win_state == W_TABLE) && eng_free[win_antenna];
+
+  always_comb begin
+    start_pass = 1'b0;
+    abort_pass = 1'b0;
+    win_swap = 4'd0;
+    win_refused = 4'd0;
+    if (win_state == W_DECODE) begin
+      case (win_op_q)
+        OP_START: begin
+          start_pass = !pass_busy;
+        end
+        OP_ABORT: begin
+          abort_pass = pass_busy;
+        end
+        OP_SWAP: begin
+          win_refused = pass_busy ? (win_wdata_q[3:0] & pass_onehot) : 4'd0;
+          win_swap = win_wdata_q[3:0] & ~win_refused;
+        end
+        default: begin
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      win_state <= W_IDLE;
+      win_error <= 1'b0;
+      win_count <= 3'd0;
+      win_req_q <= 1'b0;
+    end else begin
+      win_req_q <= win_issue;
+      win_count <= win_count + 3'd1;
+      case (win_state)
+        W_IDLE: begin
+          if (win_req) begin
+            win_state <= W_DECODE;
+          end
+        end
+        W_DECODE: begin
+          win_error <= 1'b0;
+          win_state <= W_ACK;
+          if (win_op_q == OP_READ || win_op_q == OP_WRITE) begin
+            if (win_in_table && !(pass_busy && win_antenna == pass_antenna)) begin
+              win_state <= W_TABLE;
+            end else if (win_in_capture && win_op_q == OP_READ && !pass_busy) begin
+              win_state <= W_CAPTURE;
+            end else begin
+              win_error <= 1'b1;
+            end
+          end
+        end
+        W_TABLE: begin
+          win_count <= 3'd0;
+          if (win_issue) begin
+            win_state <= W_TABLE_WAIT;
+          end
+        end
+        W_TABLE_WAIT: begin
+          if (win_we_q ? (win_count == 3'(WRITE_DRAIN)) : (win_count == 3'(ENG_READ_LATENCY))) begin
+            win_state <= W_ACK;
+          end
+        end
+        W_CAPTURE: begin
+          win_count <= 3'd0;
+          win_state <= W_CAPTURE_WAIT;
+        end
+        W_CAPTURE_WAIT: begin
+          if (win_count == 3'd1) begin
+            win_state <= W_ACK;
+          end
+        end
+        W_ACK: begin
+          if (!win_req) begin
+            win_state <= W_IDLE;
+          end
+        end
+        default: begin
+          win_state <= W_IDLE;
+        end
+      endcase
+    end
+  end
+
+  assign window_enable = (win_state != W_IDLE) || win_req;
+
+  dpd_clock_gate u_window_gate (
+    .clk         (clk),
+    .enable      (window_enable),
+    .test_enable (scan_en),
+    .rst         (rst),
+    .gclk        (window_clk)
+  );
+
+  always_ff @(posedge window_clk) begin
+    if (win_state == W_IDLE) begin
+      win_op_q <= win_op;
+      win_addr_q <= win_addr;
+      win_wdata_q <= win_wdata;
+    end
+
+    // Form the table request
+    if (win_state == W_DECODE) begin
+      win_we_q <= (win_op_q == OP_WRITE);
+      win_tap_q <= win_addr_q[7];
+      win_table_addr_q <= {~active_half[win_antenna], win_addr_q[6:0]};
+      win_table_wdata_q <= win_wdata_q;
+    end
+
+    // Return the read data
+    if (win_state == W_DECODE) begin
+      win_rdata <= {28'd0, win_refused};
+    end else if (win_state == W_TABLE_WAIT && !win_we_q && win_count == 3'(ENG_READ_LATENCY)) begin
+      win_rdata <= eng_rdata[win_antenna];
+    end else if (win_state == W_CAPTURE_WAIT && win_count == 3'd1) begin
+      win_rdata <= half_word(win_addr_q[9] ? obs_rd_data : ref_rd_data, win_addr_q[0]);
+    end
+
+    // Latch the pass parameters
+    if (start_pass) begin
+      gain_i <= loop_gain[31:16];
+      gain_q <= loop_gain[15:0];
+      if (win_wdata_q[13:8] > 6'd33) begin
+        round_shift <= 6'd33;
+      end else begin
+        round_shift <= win_wdata_q[13:8];
+      end
+      if (win_wdata_q[13:8] == 6'd0) begin
+        round_bias <= 35'd0;
+      end else if (win_wdata_q[13:8] > 6'd33) begin
+        round_bias <= 35'd1 << 32;
+      end else begin
+        round_bias <= 35'd1 << (win_wdata_q[13:8] - 6'd1);
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Pass sequence
+  // ---------------------------------------------------------------------------
+
+  always_comb begin
+    end_pass = 1'b0;
+    end_failed = 1'b0;
+    end_cause = 5'd0;
+    if (abort_pass) begin
+      end_pass = 1'b1;
+      end_failed = 1'b1;
+      end_cause[4] = 1'b1;
+    end else if (pass_state == P_CAPTURE && capture_fail != 4'd0) begin
+      end_pass = 1'b1;
+      end_failed = 1'b1;
+      end_cause[3:0] = capture_fail;
+    end else if (pass_state == P_SWAP && drain_count == 2'd0) begin
+      end_pass = 1'b1;
+    end
+  end
+
+  assign pass_swap = (pass_state == P_SWAP) && (drain_count == 2'd0) && !abort_pass;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pass_state <= P_IDLE;
+      pass_antenna <= 2'd0;
+      pass_failed <= 1'b0;
+      pass_fail_cause <= 5'd0;
+      pass_offset <= 2'd0;
+      capture_start <= 1'b0;
+      capture_stop <= 1'b0;
+    end else begin
+      capture_start <= 1'b0;
+      capture_stop <= 1'b0;
+      if (start_pass) begin
+        pass_state <= P_FILL;
+        pass_antenna <= win_wdata_q[1:0];
+        pass_failed <= 1'b0;
+        pass_fail_cause <= 5'd0;
+        pass_offset <= 2'd0;
+      end else if (end_pass) begin
+        pass_state <= P_IDLE;
+        pass_failed <= end_failed;
+        pass_fail_cause <= end_cause;
+        capture_stop <= 1'b1;
+      end else begin
+        case (pass_state)
+          P_FILL: begin
+            if (fill_state == F_WRITE1 && pass_issue && fill_entry == 7'd127) begin
+              pass_state <= P_CAPTURE;
+              capture_start <= 1'b1;
+            end
+          end
+          P_CAPTURE: begin
+            if (capture_done) begin
+              pass_state <= P_ALIGN;
+            end
+          end
+          P_ALIGN: begin
+            if (phase == 4'(ALIGN_PERIOD - 1) && k == 9'(LAST_K)) begin
+              pass_state <= P_ALIGN_DRAIN;
+            end
+          end
+          P_ALIGN_DRAIN: begin
+            if (!pipe_busy) begin
+              pass_state <= P_CHOOSE;
+            end
+          end
+          P_CHOOSE: begin
+            pass_state <= P_UPDATE;
+            pass_offset <= chosen_offset;
+          end
+          P_UPDATE: begin
+            if (update_state == U_WRITE1 && pass_issue && k == 9'(LAST_K)) begin
+              pass_state <= P_SWAP;
+            end
+          end
+          default: begin
+          end
+        endcase
+      end
+    end
+  end
+
+  // Count entries, samples and phases
+  assign k_minus = k - 9'd1;
+  assign k_plus = k + 9'd1;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fill_state <= F_READ0;
+      update_state <= U_FETCH;
+      fill_entry <= 7'd0;
+      k <= 9'd0;
+      phase <= 4'd0;
+      drain_count <= 2'd0;
+    end else begin
+      case (pass_state)
+        P_IDLE: begin
+          fill_state <= table_valid[win_wdata_q[1:0]] ? F_READ0 : F_WRITE0;
+          fill_entry <= 7'd0;
+        end
+        P_FILL: begin
+          case (fill_state)
+            F_READ0: begin
+              if (pass_issue) begin
+                fill_state <= F_READ1;
+              end
+            end
+            F_READ1: begin
+              if (pass_issue) begin
+                fill_state <= F_WAIT;
+              end
+            end
+            F_WAIT: begin
+              if (table_old1_ready) begin
+                fill_state <= F_WRITE0;
+              end
+            end
+            F_WRITE0: begin
+              if (pass_issue) begin
+                fill_state <= F_WRITE1;
+              end
+            end
+            F_WRITE1: begin
+              if (pass_issue) begin
+                fill_entry <= fill_entry + 7'd1;
+                fill_state <= table_valid[pass_antenna] ? F_READ0 : F_WRITE0;
+              end
+            end
+            default: begin
+              fill_state <= F_READ0;
+            end
+          endcase
+          k <= 9'd1;
+          phase <= 4'd0;
+        end
+        P_CAPTURE: begin
+          k <= 9'd1;
+          phase <= 4'd0;
+        end
+        P_ALIGN: begin
+          if (phase == 4'(ALIGN_PERIOD - 1)) begin
+            phase <= 4'd0;
+            k <= k + 9'd1;
+          end else begin
+            phase <= phase + 4'd1;
+          end
+        end
+        P_CHOOSE: begin
+          k <= 9'd0;
+          phase <= 4'd0;
+          update_state <= U_FETCH;
+        end
+        P_UPDATE: begin
+          case (update_state)
+            U_FETCH: begin
+              phase <= phase + 4'd1;
+              if (phase == 4'd4) begin
+                update_state <= U_INDEX;
+              end
+            end
+            U_INDEX: begin
+              if (cordic_done) begin
+                if (k == 9'd0) begin
+                  k <= 9'd1;
+                  phase <= 4'd0;
+                  update_state <= U_FETCH;
+                end else begin
+                  update_state <= U_READ0;
+                end
+              end
+            end
+            U_READ0: begin
+              if (pass_issue) begin
+                update_state <= U_READ1;
+              end
+            end
+            U_READ1: begin
+              if (pass_issue) begin
+                update_state <= U_WAIT;
+              end
+            end
+            U_WAIT: begin
+              if (table_old1_ready && delta1_ready) begin
+                update_state <= U_SUM;
+              end
+            end
+            U_SUM: begin
+              update_state <= U_WRITE0;
+            end
+            U_WRITE0: begin
+              if (pass_issue) begin
+                update_state <= U_WRITE1;
+              end
+            end
+            U_WRITE1: begin
+              if (pass_issue) begin
+                k <= k + 9'd1;
+                phase <= 4'd0;
+                update_state <= U_FETCH;
+              end
+            end
+            default: begin
+              update_state <= U_FETCH;
+            end
+          endcase
+        end
+        default: begin
+        end
+      endcase
+
+      // Wait for the last writes to land before the swap
+      if (pass_state != P_SWAP) begin
+        drain_count <= 2'(WRITE_DRAIN);
+      end else if (drain_count != 2'd0) begin
+        drain_count <= drain_count - 2'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      index_prev <= 7'd0;
+    end else if (pass_state == P_UPDATE && update_state == U_INDEX && cordic_done && k == 9'd0) begin
+      index_prev <= cordic_index;
+    end else if (pass_state == P_UPDATE && update_state == U_WRITE1 && pass_issue) begin
+      index_prev <= cordic_index;
+    end
+  end
+
+  // Swap the halves and mark the tables valid
+  // A software swap also marks the antenna valid, so tables loaded through the window
+  // take effect without a learning pass.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      active_half <= 4'd0;
+      table_valid <= 4'd0;
+    end else begin
+      active_half <= active_half ^ win_swap ^ (pass_swap ? pass_onehot : 4'd0);
+      table_valid <= table_valid | win_swap | (pass_swap ? pass_onehot : 4'd0);
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Table requests of the pass
+  // ---------------------------------------------------------------------------
+
+  always_comb begin
+    pass_want = 1'b0;
+    pass_want_we = 1'b0;
+    pass_want_tap = 1'b0;
+    pass_want_addr = 8'd0;
+    pass_want_wdata = table_new0;
+    if (pass_state == P_FILL) begin
+      case (fill_state)
+        F_READ0: begin
+          pass_want = 1'b1;
+          pass_want_addr = {active_half[pass_antenna], fill_entry};
+        end
+        F_READ1: begin
+          pass_want = 1'b1;
+          pass_want_tap = 1'b1;
+          pass_want_addr = {active_half[pass_antenna], fill_entry};
+        end
+        F_WRITE0: begin
+          pass_want = 1'b1;
+          pass_want_we = 1'b1;
+          pass_want_addr = {~active_half[pass_antenna], fill_entry};
+          pass_want_wdata = table_valid[pass_antenna] ? table_old0 : UNITY_GAIN;
+        end
+        F_WRITE1: begin
+          pass_want = 1'b1;
+          pass_want_we = 1'b1;
+          pass_want_tap = 1'b1;
+          pass_want_addr = {~active_half[pass_antenna], fill_entry};
+          pass_want_wdata = table_valid[pass_antenna] ? table_old1 : 32'd0;
+        end
+        default: begin
+        end
+      endcase
+    end else if (pass_state == P_UPDATE) begin
+      case (update_state)
+        U_READ0: begin
+          pass_want = 1'b1;
+          pass_want_addr = {~active_half[pass_antenna], cordic_index};
+        end
+        U_READ1: begin
+          pass_want = 1'b1;
+          pass_want_tap = 1'b1;
+          pass_want_addr = {~active_half[pass_antenna], index_prev};
+        end
+        U_WRITE0: begin
+          pass_want = 1'b1;
+          pass_want_we = 1'b1;
+          pass_want_addr = {~active_half[pass_antenna], cordic_index};
+          pass_want_wdata = table_new0;
+        end
+        U_WRITE1: begin
+          pass_want = 1'b1;
+          pass_want_we = 1'b1;
+          pass_want_tap = 1'b1;
+          pass_want_addr = {~active_half[pass_antenna], index_prev};
+          pass_want_wdata = table_new1;
+        end
+        default: begin
+        end
+      endcase
+    end
+  end
+
+  assign pass_issue = pass_want && eng_free[pass_antenna] && !abort_pass;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pass_req_q <= 1'b0;
+      return_valid[ENG_READ_LATENCY:1] <= '0;
+    end else begin
+      pass_req_q <= pass_issue;
+      if (start_pass) begin
+        return_valid <= '0;
+      end else begin
+        return_valid <= (ENG_READ_LATENCY)'({return_valid, return_in});
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    return_tap <= (ENG_READ_LATENCY)'({return_tap, pass_tap_q});
+  end
+
+  // Track the read data of the pass
+  // return_in is high in the request cycle, and the data arrives at the last stage.
+  assign return_in = pass_req_q && !pass_we_q;
+  assign return_now = return_valid[ENG_READ_LATENCY];
+
+  // Note the arrival of the tap 1 data, which always follows tap 0
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      table_old1_ready <= 1'b0;
+    end else if (pass_issue && !pass_want_we && !pass_want_tap) begin
+      table_old1_ready <= 1'b0;
+    end else if (return_now && return_tap[ENG_READ_LATENCY]) begin
+      table_old1_ready <= 1'b1;
+    end
+  end
+
+  assign table_enable = (pass_state == P_FILL) || (pass_state == P_UPDATE) || pass_req_q || return_now;
+
+  dpd_clock_gate u_table_gate (
+    .clk         (clk),
+    .enable      (table_enable),
+    .test_enable (scan_en),
+    .rst         (rst),
+    .gclk        (table_clk)
+  );
+
+  always_ff @(posedge table_clk) begin
+    if (pass_issue) begin
+      pass_we_q <= pass_want_we;
+      pass_tap_q <= pass_want_tap;
+      pass_addr_q <= pass_want_addr;
+      pass_wdata_q <= pass_want_wdata;
+    end
+    if (return_now && !return_tap[ENG_READ_LATENCY]) begin
+      table_old0 <= eng_rdata[pass_antenna];
+    end
+    if (return_now && return_tap[ENG_READ_LATENCY]) begin
+      table_old1 <= eng_rdata[pass_antenna];
+    end
+
+    // Add the updates with saturation
+    if (pass_state == P_UPDATE && update_state == U_SUM) begin
+      table_new0[31:16] <= sat16(36'(signed'(table_old0[31:16])) + 36'(delta0_i));
+      table_new0[15:0] <= sat16(36'(signed'(table_old0[15:0])) + 36'(delta0_q));
+      table_new1[31:16] <= sat16(36'(signed'(table_old1[31:16])) + 36'(delta1_i));
+      table_new1[15:0] <= sat16(36'(signed'(table_old1[15:0])) + 36'(delta1_q));
+    end
+  end
+
+  // Drive the table ports
+  // The pass and a window access never address the same pair, because a window access to
+  // the pass antenna is refused.
+  always_comb begin
+    for (int a = 0; a < 4; a++) begin
+      if (pass_req_q && pass_antenna == 2'(a)) begin
+        eng_req[a] = 1'b1;
+        eng_we[a] = pass_we_q;
+        eng_tap[a] = pass_tap_q;
+        eng_addr[a] = pass_addr_q;
+        eng_wdata[a] = pass_wdata_q;
+      end else begin
+        eng_req[a] = win_req_q && (win_antenna == 2'(a));
+        eng_we[a] = win_we_q;
+        eng_tap[a] = win_tap_q;
+        eng_addr[a] = win_table_addr_q;
+        eng_wdata[a] = win_table_wdata_q;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Capture memory reads
+  // ---------------------------------------------------------------------------
+
+  // Fetch x(k-1), x(k) and o(k-1), o(k), o(k+1) in two reads of each memory
+  assign fetch_active = (pass_state == P_ALIGN) || (pass_state == P_UPDATE && update_state == U_FETCH);
+  assign fetch_read_a = fetch_active && (phase == 4'd0);
+  assign fetch_read_b = fetch_active && (phase == 4'd1);
+  assign fetch_take_a = fetch_active && (phase == 4'd2);
+  assign fetch_take_b = fetch_active && (phase == 4'd3);
+
+  always_comb begin
+    seq_ref_rd = fetch_read_a || fetch_read_b;
+    seq_obs_rd = fetch_read_a || fetch_read_b;
+    seq_ref_addr = fetch_read_a ? k_minus[8:1] : k[8:1];
+    seq_obs_addr = fetch_read_a ? k_minus[8:1] : k_plus[8:1];
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ref_rd_en <= 1'b0;
+      obs_rd_en <= 1'b0;
+    end else begin
+      ref_rd_en <= seq_ref_rd || (win_state == W_CAPTURE && !win_addr_q[9]);
+      obs_rd_en <= seq_obs_rd || (win_state == W_CAPTURE && win_addr_q[9]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (win_state == W_CAPTURE) begin
+      ref_rd_addr <= win_addr_q[8:1];
+      obs_rd_addr <= win_addr_q[8:1];
+    end else begin
+      ref_rd_addr <= seq_ref_addr;
+      obs_rd_addr <= seq_obs_addr;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Arithmetic
+  // ---------------------------------------------------------------------------
+
+  assign arith_enable = fetch_active || (pass_state == P_ALIGN_DRAIN) || (pass_state == P_UPDATE) || pipe_busy;
+
+  dpd_clock_gate u_arith_gate (
+    .clk         (clk),
+    .enable      (arith_enable),
+    .test_enable (scan_en),
+    .rst         (rst),
+    .gclk        (arith_clk)
+  );
+
+  // Load the samples of k
+  always_ff @(posedge arith_clk) begin
+    if (fetch_take_a) begin
+      x_prev <= half_word(ref_rd_data, k_minus[0]);
+      o_minus <= half_word(obs_rd_data, k_minus[0]);
+      if (k[0]) begin
+        o_zero <= obs_rd_data[63:32];
+      end
+    end
+    if (fetch_take_b) begin
+      x_cur <= half_word(ref_rd_data, k[0]);
+      o_plus <= half_word(obs_rd_data, k_plus[0]);
+      if (!k[0]) begin
+        o_zero <= obs_rd_data[31:0];
+      end
+    end
+  end
+
+  // Issue the multiplies of the sequence
+  // Align issues g*o at the three offsets, update issues g*o at the chosen offset once x(k)
+  // is loaded. The squares and the two e*conj(x) products follow from the error stage.
+  always_comb begin
+    case (chosen_offset)
+      2'b11: o_chosen = o_minus;
+      2'b01: o_chosen = o_plus;
+      default: o_chosen = o_zero;
+    endcase
+  end
+
+  always_comb begin
+    seq_issue = 1'b0;
+    seq_kind = K_P_ALIGN;
+    seq_offset = 2'd0;
+    seq_b = o_minus;
+    if (pass_state == P_ALIGN) begin
+      if (phase == 4'd3) begin
+        seq_issue = 1'b1;
+        seq_offset = 2'd0;
+        seq_b = o_minus;
+      end else if (phase == 4'd4) begin
+        seq_issue = 1'b1;
+        seq_offset = 2'd1;
+        seq_b = o_zero;
+      end else if (phase == 4'd5) begin
+        seq_issue = 1'b1;
+        seq_offset = 2'd2;
+        seq_b = o_plus;
+      end
+    end else if (pass_state == P_UPDATE && update_state == U_FETCH && phase == 4'd4 && k != 9'd0) begin
+      seq_issue = 1'b1;
+      seq_kind = K_P_UPDATE;
+      seq_b = o_chosen;
+    end
+  end
+
+  assign auto_issue = (e2_valid && (e2_kind == K_P_ALIGN || e2_kind == K_P_UPDATE)) || u1_pending;
+
+  always_comb begin
+    if (u1_pending) begin
+      auto_kind = K_U1;
+    end else if (e2_kind == K_P_ALIGN) begin
+      auto_kind = K_SQUARE;
+    end else begin
+      auto_kind = K_U0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || !pass_busy) begin
+      u1_pending <= 1'b0;
+      s0_valid <= 1'b0;
+      s1_valid <= 1'b0;
+      s2_valid <= 1'b0;
+      s3_valid <= 1'b0;
+      e1_valid <= 1'b0;
+      e2_valid <= 1'b0;
+      r1_valid <= 1'b0;
+    end else begin
+      u1_pending <= e2_valid && (e2_kind == K_P_UPDATE);
+      s0_valid <= seq_issue || auto_issue;
+      s1_valid <= s0_valid;
+      s2_valid <= s1_valid;
+      s3_valid <= s2_valid;
+      e1_valid <= s3_valid && (s3_kind == K_P_ALIGN || s3_kind == K_P_UPDATE);
+      e2_valid <= e1_valid;
+      r1_valid <= s3_valid && (s3_kind == K_U0 || s3_kind == K_U1);
+    end
+  end
+
+  assign pipe_busy = s0_valid | s1_valid | s2_valid | s3_valid | e1_valid | e2_valid | r1_valid | u1_pending;
+
+  always_ff @(posedge arith_clk) begin
+    // Stage 0: operands
+    if (seq_issue) begin
+      s0_kind <= seq_kind;
+      s0_offset <= seq_offset;
+      s0_conj <= 1'b0;
+      s0_a_i <= gain_i;
+      s0_a_q <= gain_q;
+      s0_b_i <= seq_b[31:16];
+      s0_b_q <= seq_b[15:0];
+    end else if (auto_issue) begin
+      s0_kind <= auto_kind;
+      s0_offset <= e2_offset;
+      s0_conj <= 1'b1;
+      s0_a_i <= e2_error[31:16];
+      s0_a_q <= e2_error[15:0];
+      if (auto_kind == K_SQUARE) begin
+        s0_b_i <= e2_error[31:16];
+        s0_b_q <= e2_error[15:0];
+      end else if (auto_kind == K_U0) begin
+        s0_b_i <= x_cur[31:16];
+        s0_b_q <= x_cur[15:0];
+      end else begin
+        s0_b_i <= x_prev[31:16];
+        s0_b_q <= x_prev[15:0];
+      end
+    end
+
+    // Stage 1: partial products, the multiplier split at bit 8
+    s1_kind <= s0_kind;
+    s1_offset <= s0_offset;
+    s1_conj <= s0_conj;
+    s1_hi[0] <= s0_a_i * signed'(s0_b_i[15:8]);
+    s1_lo[0] <= s0_a_i * signed'({1'b0, s0_b_i[7:0]});
+    s1_hi[1] <= s0_a_q * signed'(s0_b_q[15:8]);
+    s1_lo[1] <= s0_a_q * signed'({1'b0, s0_b_q[7:0]});
+    s1_hi[2] <= s0_a_i * signed'(s0_b_q[15:8]);
+    s1_lo[2] <= s0_a_i * signed'({1'b0, s0_b_q[7:0]});
+    s1_hi[3] <= s0_a_q * signed'(s0_b_i[15:8]);
+    s1_lo[3] <= s0_a_q * signed'({1'b0, s0_b_i[7:0]});
+
+    // Stage 2: products aI*bI, aQ*bQ, aI*bQ, aQ*bI
+    s2_kind <= s1_kind;
+    s2_offset <= s1_offset;
+    s2_conj <= s1_conj;
+    for (int j = 0; j < 4; j++) begin
+      s2_product[j] <= (32'(s1_hi[j]) <<< 8) + 32'(s1_lo[j]);
+    end
+
+    // Stage 3: a*b or a*conj(b)
+    s3_kind <= s2_kind;
+    s3_offset <= s2_offset;
+    if (s2_conj) begin
+      s3_i <= 33'(s2_product[0]) + 33'(s2_product[1]);
+      s3_q <= 33'(s2_product[3]) - 33'(s2_product[2]);
+    end else begin
+      s3_i <= 33'(s2_product[0]) - 33'(s2_product[1]);
+      s3_q <= 33'(s2_product[2]) + 33'(s2_product[3]);
+    end
+
+    // Error stage 1: round g*o to the sample scale
+    e1_kind <= s3_kind;
+    e1_offset <= s3_offset;
+    e1_i <= 20'((34'(s3_i) + 34'sd8192) >>> 14);
+    e1_q <= 20'((34'(s3_q) + 34'sd8192) >>> 14);
+
+    // Error stage 2: e = sat16(x - p)
+    if (e1_valid) begin
+      e2_kind <= e1_kind;
+      e2_offset <= e1_offset;
+      e2_error <= {sat16(36'(e2_diff_i)), sat16(36'(e2_diff_q))};
+    end
+
+    // Round the update by MU_SHIFT
+    r1_kind <= s3_kind;
+    r1_i <= 35'(s3_i) + signed'(round_bias);
+    r1_q <= 35'(s3_q) + signed'(round_bias);
+    if (r1_valid && r1_kind == K_U0) begin
+      delta0_i <= r1_i >>> round_shift;
+      delta0_q <= r1_q >>> round_shift;
+    end
+    if (r1_valid && r1_kind == K_U1) begin
+      delta1_i <= r1_i >>> round_shift;
+      delta1_q <= r1_q >>> round_shift;
+    end
+  end
+
+  assign e2_diff_i = 21'(signed'(x_cur[31:16])) - 21'(e1_i);
+  assign e2_diff_q = 21'(signed'(x_cur[15:0])) - 21'(e1_q);
+
+  // Note the arrival of the second update, which always follows the first
+  always_ff @(posedge clk) begin
+    if (rst || fetch_read_a) begin
+      delta1_ready <= 1'b0;
+    end else if (r1_valid && r1_kind == K_U1) begin
+      delta1_ready <= 1'b1;
+    end
+  end
+
+  // Accumulate the error energy at each offset
+  assign energy_enable = (pass_state == P_CAPTURE) || (pass_state == P_ALIGN) || (pass_state == P_ALIGN_DRAIN);
+
+  dpd_clock_gate u_energy_gate (
+    .clk         (clk),
+    .enable      (energy_enable),
+    .test_enable (scan_en),
+    .rst         (rst),
+    .gclk        (energy_clk)
+  );
+
+  always_ff @(posedge energy_clk) begin
+    if (pass_state == P_CAPTURE) begin
+      energy[0] <= 41'd0;
+      energy[1] <= 41'd0;
+      energy[2] <= 41'd0;
+    end else if (s3_valid && s3_kind == K_SQUARE) begin
+      energy[s3_offset] <= energy[s3_offset] + 41'(s3_i[31:0]);
+    end
+  end
+
+  // Choose the offset
+  // A tie prefers 0, then -1, then +1.
+  always_comb begin
+    if (energy[1] <= energy[0] && energy[1] <= energy[2]) begin
+      chosen_offset = 2'b00;
+    end else if (energy[0] <= energy[2]) begin
+      chosen_offset = 2'b11;
+    end else begin
+      chosen_offset = 2'b01;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Envelope index of x(k)
+  // ---------------------------------------------------------------------------
+
+  assign cordic_start = (pass_state == P_UPDATE) && (update_state == U_FETCH) && (phase == 4'd4);
+
+  dpd_engine_cordic u_cordic (
+    .clk     (clk),
+    .rst     (rst),
+    .scan_en (scan_en),
+    .start   (cordic_start),
+    .sample  (x_cur),
+    .index   (cordic_index),
+    .done    (cordic_done)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Checks
+  // ---------------------------------------------------------------------------
+
+  // The fixed align schedule must never issue two multiplies in one cycle
+  assert property (@(posedge clk) disable iff (rst) !(seq_issue && auto_issue));
+
+endmodule
