@@ -228,6 +228,11 @@ FIFO is empty at a sample slot, all four lanes send zero for that slot and the
 underflow count rises by one. While the clk_tx or clk_core domain is in reset,
 and until the lanes restart, every lane sends zero.
 
+If rst_tx_n is first sampled 0 at edge a, the launch flops are reset at edge
+a+2. dacN_clk gives at most one more whole pulse and then stays low until the
+first rising edge after the reset ends. The data pins can show one nonzero byte
+in the half cycle after edge a+2 and are zero from the next falling edge.
+
 Observation lane
 ----------------
 
@@ -449,8 +454,11 @@ these steps:
    capture. When the marked sample is launched on its lane, an event is sent to
    the observation side. After OBS_DELAY further observation samples, counted
    from the first sample slot after the event arrives, 512 observation samples
-   are stored. The event arrives in one of two clk_obs cycles, so the start can
-   vary by one sample.
+   are stored. In clk_obs edges, with a1 the first edge that samples the event
+   and s the first even edge at or after a1+3, the first stored sample's I word
+   starts at edge s + 2·OBS_DELAY - 2. The event can be sampled one clk_obs cycle
+   later, so the start can vary by one sample. Leave at least 32 clk_core cycles
+   between the end of one pass and the START of the next.
 3. Align: the error energy is computed at the pair offsets -1, 0 and +1, and
    the offset with the lowest energy is used.
 4. Update: block LMS on the shadow halves, as the specification defines.
