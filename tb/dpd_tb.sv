@@ -761,7 +761,11 @@ module dpd_tb;
       if (judge && edge_count >= 4 && {dac3_clk, dac2_clk, dac1_clk, dac0_clk} !== 4'b0000)
         fail("a lane clock is not low after a falling clk_tx edge");
 
-      if (judge && reset_edges >= 3 && {high, low} !== '0) fail("lanes are not zero while rst_tx_n is asserted");
+      // The launch flops reset two edges after rst_tx_n is sampled low, so one more high byte can follow
+      if (judge && ((reset_edges >= 4 && high !== '0) || (reset_edges >= 3 && low !== '0)))
+        fail("lanes are not zero while rst_tx_n is asserted");
+      if (judge && reset_edges >= 4 && {dac3_clk, dac2_clk, dac1_clk, dac0_clk} !== 4'b0000)
+        fail("a lane clock toggles while rst_tx_n is asserted");
 
       if (edge_count < 0) begin
         have_i = 0;
@@ -2019,7 +2023,7 @@ module dpd_tb;
         last = table_address(a, t, ENTRIES - 1);
         axi_write(first, pack(1000 * a + 100 * t + 1, -1), 4'hF, response);
         if (response !== OKAY) fail($sformatf("table write to 0x%04h answered %0d", first, response));
-        else if (2 * axi_latency > 40) fail($sformatf("table write to 0x%04h took %0d clk_cfg cycles", first, axi_latency));
+        else if (2 * (axi_latency + 1) > 24) fail($sformatf("table write to 0x%04h took %0d clk_cfg cycles", first, axi_latency));
         axi_write(last, pack(1000 * a + 100 * t + 2, -2), 4'hF, response);
         if (response !== OKAY) fail($sformatf("table write to 0x%04h answered %0d", last, response));
         shadow_write(a, t, 0, pack(1000 * a + 100 * t + 1, -1));
@@ -2030,7 +2034,7 @@ module dpd_tb;
         axi_read(table_address(a, t, 0), value, response);
         if (response !== OKAY || value !== pack(1000 * a + 100 * t + 1, -1))
           fail($sformatf("table 0x%04h reads %08h (%0d)", table_address(a, t, 0), value, response));
-        if (2 * axi_latency > 40) fail($sformatf("table read of 0x%04h took %0d clk_cfg cycles", table_address(a, t, 0), axi_latency));
+        if (2 * (axi_latency + 1) > 24) fail($sformatf("table read of 0x%04h took %0d clk_cfg cycles", table_address(a, t, 0), axi_latency));
         axi_read(table_address(a, t, ENTRIES - 1), value, response);
         if (response !== OKAY || value !== pack(1000 * a + 100 * t + 2, -2))
           fail($sformatf("table 0x%04h reads %08h (%0d)", table_address(a, t, ENTRIES - 1), value, response));
@@ -2051,7 +2055,7 @@ module dpd_tb;
     foreach (capture_ends[n]) begin
       axi_read(capture_ends[n], value, response);
       if (response !== OKAY) fail($sformatf("capture read of 0x%04h answered %0d", capture_ends[n], response));
-      if (2 * axi_latency > 40) fail($sformatf("capture read of 0x%04h took %0d clk_cfg cycles", capture_ends[n], axi_latency));
+      if (2 * (axi_latency + 1) > 24) fail($sformatf("capture read of 0x%04h took %0d clk_cfg cycles", capture_ends[n], axi_latency));
       expect_response(1, capture_ends[n], 32'h0, 4'hF, SLVERR, "write to the capture window");
     end
 
