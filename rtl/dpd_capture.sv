@@ -61,6 +61,7 @@ module dpd_capture (
   logic        ref_clk;
   logic        ref_bank_enable;
   logic [31:0] ref_even;
+  logic [31:0] ref_odd;
   logic        ref_wr_en;
   logic [7:0]  ref_wr_addr;
   logic [63:0] ref_wr_data;
@@ -68,6 +69,7 @@ module dpd_capture (
   logic        obs_clk;
   logic        obs_bank_enable;
   logic [31:0] obs_even;
+  logic [31:0] obs_odd;
   logic        obs_wr_en;
   logic [7:0]  obs_wr_addr;
   logic [63:0] obs_wr_data;
@@ -198,15 +200,20 @@ module dpd_capture (
     .gclk        (ref_clk)
   );
 
+  // The even sample is held until the write of its word
+  // The next even sample can arrive in the write cycle at the earliest, and it replaces the
+  // held one at the end of that cycle, so the memory still takes the old value.
   always_ff @(posedge ref_clk) begin
     if (ref_take && !ref_count[0]) begin
       ref_even <= ref_data;
     end
     if (ref_take && ref_count[0]) begin
-      ref_wr_data <= {ref_data, ref_even};
+      ref_odd <= ref_data;
       ref_wr_addr <= ref_count[8:1];
     end
   end
+
+  assign ref_wr_data = {ref_odd, ref_even};
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -232,10 +239,12 @@ module dpd_capture (
       obs_even <= obs_sample;
     end
     if (obs_take && obs_count[0]) begin
-      obs_wr_data <= {obs_sample, obs_even};
+      obs_odd <= obs_sample;
       obs_wr_addr <= obs_count[8:1];
     end
   end
+
+  assign obs_wr_data = {obs_odd, obs_even};
 
   always_ff @(posedge clk) begin
     if (rst) begin

@@ -57,16 +57,16 @@ module dpd_engine #(
 
   localparam logic [31:0] UNITY_GAIN = 32'h40000000;
 
-  // Pipeline depths
-  // ALIGN_PERIOD is the shortest k spacing at which the next k's P issues clear the
-  // previous k's SQ issues and its x(k) has been used.
-  localparam int MUL_LATENCY = 3;
-  localparam int ERROR_LATENCY = 2;
-  localparam int ALIGN_PERIOD = MUL_LATENCY + ERROR_LATENCY + 4;
+  // Schedule of the shared multiply-accumulate
+  // An align k takes 21 phases: the fetch, then 12 multiplies for g*o at three offsets and
+  // 6 for the energies. The next k may not load x(k) earlier, because the error stage of
+  // the last g*o still reads it. An update k issues its 12 multiplies by phase 19.
+  localparam int ALIGN_PERIOD = 21;
+  localparam int UPDATE_ISSUE_END = 19;
   localparam int WRITE_DRAIN = 3;
   localparam int LAST_K = 510;
 
-  typedef enum logic [3:0] {
+  typedef enum logic [2:0] {
     P_IDLE,
     P_FILL,
     P_CAPTURE,
@@ -91,7 +91,6 @@ module dpd_engine #(
     U_READ0,
     U_READ1,
     U_WAIT,
-    U_SUM,
     U_WRITE0,
     U_WRITE1
   } update_state_t;
@@ -106,12 +105,10 @@ module dpd_engine #(
     W_ACK
   } window_state_t;
 
-  typedef enum logic [2:0] {
-    K_P_ALIGN,
-    K_P_UPDATE,
-    K_SQUARE,
-    K_U0,
-    K_U1
+  typedef enum logic [1:0] {
+    K_ERROR,
+    K_ENERGY,
+    K_UPDATE
   } kind_t;
 
   function automatic logic [15:0] sat16(input logic signed [35:0] value);
@@ -121,6 +118,16 @@ module dpd_engine #(
       return 16'h8000;
     end else begin
       return value[15:0];
+    end
+  endfunction
+
+  function automatic logic [17:0] sat18(input logic signed [34:0] value);
+    if (value > 35'sd131071) begin
+      return 18'h1FFFF;
+    end else if (value < -35'sd131072) begin
+      return 18'h20000;
+    end else begin
+      return value[17:0];
     end
   endfunction
 
@@ -143,7 +150,7 @@ module dpd_engine #(
   logic [8:0]         k;
   logic [8:0]         k_minus;
   logic [8:0]         k_plus;
-  logic [3:0]         phase;
+  logic [4:0]         phase;
   logic [1:0]         drain_count;
   logic [6:0]         index_prev;
 
@@ -151,7 +158,6 @@ module dpd_engine #(
   logic signed [15:0] gain_i;
   logic signed [15:0] gain_q;
   logic [5:0]         round_shift;
-  logic [34:0]        round_bias;
 
   // Table requests of the pass
   logic               pass_want;
@@ -189,58 +195,58 @@ module dpd_engine #(
   logic [31:0]        o_plus;
   logic [31:0]        o_chosen;
 
-  // Multiplier pipeline
-  logic               seq_issue;
-  kind_t              seq_kind;
-  logic [1:0]         seq_offset;
-  logic [31:0]        seq_b;
-  logic               auto_issue;
-  kind_t              auto_kind;
-  logic               u1_pending;
-  logic               s0_valid;
-  kind_t              s0_kind;
-  logic [1:0]         s0_offset;
-  logic               s0_conj;
-  logic signed [15:0] s0_a_i;
-  logic signed [15:0] s0_a_q;
-  logic signed [15:0] s0_b_i;
-  logic signed [15:0] s0_b_q;
-  logic               s1_valid;
-  kind_t              s1_kind;
-  logic [1:0]         s1_offset;
-  logic               s1_conj;
-  logic signed [23:0] s1_hi [4];
-  logic signed [24:0] s1_lo [4];
-  logic               s2_valid;
-  kind_t              s2_kind;
-  logic [1:0]         s2_offset;
-  logic               s2_conj;
-  logic signed [31:0] s2_product [4];
-  logic               s3_valid;
-  kind_t              s3_kind;
-  logic [1:0]         s3_offset;
-  logic signed [32:0] s3_i;
-  logic signed [32:0] s3_q;
+  // Shared multiply-accumulate
+  logic               issue;
+  logic               issue_first;
+  logic               issue_negate;
+  kind_t              issue_kind;
+  logic               issue_comp;
+  logic [1:0]         issue_offset;
+  logic [15:0]        issue_a;
+  logic [15:0]        issue_b;
+  logic [4:0]         align_slot;
+  logic [4:0]         energy_slot;
+  logic [4:0]         update_slot;
+  logic [31:0]        o_group;
+  logic [31:0]        e_group;
+  logic [31:0]        e_update;
+  logic [31:0]        x_update;
+  logic               m0_valid;
+  logic               m0_first;
+  logic               m0_last;
+  logic               m0_negate;
+  kind_t              m0_kind;
+  logic               m0_comp;
+  logic [1:0]         m0_offset;
+  logic [15:0]        m0_a;
+  logic [15:0]        m0_b;
+  logic [8:0][33:0]   booth_rows;
+  logic [10:0][33:0]  tree_rows;
+  logic [33:0]        tree_sum;
+  logic [33:0]        tree_carry;
+  logic               m1_valid;
+  kind_t              m1_kind;
+  logic               m1_comp;
+  logic [1:0]         m1_offset;
+  logic [33:0]        m1_sum;
+  logic [33:0]        m1_carry;
+  logic               m2_valid;
+  kind_t              m2_kind;
+  logic               m2_comp;
+  logic [1:0]         m2_offset;
+  logic signed [33:0] m2_value;
   logic               e1_valid;
-  kind_t              e1_kind;
+  logic               e1_comp;
   logic [1:0]         e1_offset;
-  logic signed [19:0] e1_i;
-  logic signed [19:0] e1_q;
-  logic signed [20:0] e2_diff_i;
-  logic signed [20:0] e2_diff_q;
-  logic               e2_valid;
-  kind_t              e2_kind;
-  logic [1:0]         e2_offset;
-  logic [31:0]        e2_error;
+  logic signed [19:0] e1_value;
+  logic signed [20:0] e2_diff;
+  logic [31:0]        error [3];
   logic               r1_valid;
-  kind_t              r1_kind;
-  logic signed [34:0] r1_i;
-  logic signed [34:0] r1_q;
-  logic signed [34:0] delta0_i;
-  logic signed [34:0] delta0_q;
-  logic signed [34:0] delta1_i;
-  logic signed [34:0] delta1_q;
-  logic               delta1_ready;
+  logic [1:0]         r1_index;
+  logic signed [34:0] r1_value;
+  logic [34:0]        round_bias;
+  logic [17:0]        delta [4];
+  logic               delta_ready;
   logic               pipe_busy;
 
   // Error energy
@@ -263,10 +269,7 @@ module dpd_engine #(
   logic [2:0]         win_count;
   logic               win_issue;
   logic               win_req_q;
-  logic               win_we_q;
-  logic               win_tap_q;
-  logic [7:0]         win_table_addr_q;
-  logic [31:0]        win_table_wdata_q;
+  logic               win_write;
   logic [3:0]         win_swap;
   logic [3:0]         win_refused;
 
@@ -313,15 +316,14 @@ module dpd_engine #(
     end
   end
 
-  // ---------------------------------------------------------------------------
-  // Window accesses from clk_cfg
-  // ---------------------------------------------------------------------------
+  // Serve window accesses from clk_cfg
 
   assign win_antenna = win_addr_q[9:8];
   assign win_in_table = (win_addr_q[11:10] == 2'b01);
   assign win_in_capture = (win_addr_q[11:10] == 2'b10);
   assign win_ack = (win_state == W_ACK);
   assign win_issue = (win_state == W_TABLE) && eng_free[win_antenna];
+  assign win_write = (win_op_q == OP_WRITE);
 
   always_comb begin
     start_pass = 1'b0;
@@ -381,7 +383,7 @@ module dpd_engine #(
           end
         end
         W_TABLE_WAIT: begin
-          if (win_we_q ? (win_count == 3'(WRITE_DRAIN)) : (win_count == 3'(ENG_READ_LATENCY))) begin
+          if (win_write ? (win_count == 3'(WRITE_DRAIN)) : (win_count == 3'(ENG_READ_LATENCY))) begin
             win_state <= W_ACK;
           end
         end
@@ -423,18 +425,10 @@ module dpd_engine #(
       win_wdata_q <= win_wdata;
     end
 
-    // Form the table request
-    if (win_state == W_DECODE) begin
-      win_we_q <= (win_op_q == OP_WRITE);
-      win_tap_q <= win_addr_q[7];
-      win_table_addr_q <= {~active_half[win_antenna], win_addr_q[6:0]};
-      win_table_wdata_q <= win_wdata_q;
-    end
-
     // Return the read data
     if (win_state == W_DECODE) begin
       win_rdata <= {28'd0, win_refused};
-    end else if (win_state == W_TABLE_WAIT && !win_we_q && win_count == 3'(ENG_READ_LATENCY)) begin
+    end else if (win_state == W_TABLE_WAIT && !win_write && win_count == 3'(ENG_READ_LATENCY)) begin
       win_rdata <= eng_rdata[win_antenna];
     end else if (win_state == W_CAPTURE_WAIT && win_count == 3'd1) begin
       win_rdata <= half_word(win_addr_q[9] ? obs_rd_data : ref_rd_data, win_addr_q[0]);
@@ -444,24 +438,16 @@ module dpd_engine #(
     if (start_pass) begin
       gain_i <= loop_gain[31:16];
       gain_q <= loop_gain[15:0];
+      // Shifts beyond 33 give the same zero update as 33, because |u| <= 2**31
       if (win_wdata_q[13:8] > 6'd33) begin
         round_shift <= 6'd33;
       end else begin
         round_shift <= win_wdata_q[13:8];
       end
-      if (win_wdata_q[13:8] == 6'd0) begin
-        round_bias <= 35'd0;
-      end else if (win_wdata_q[13:8] > 6'd33) begin
-        round_bias <= 35'd1 << 32;
-      end else begin
-        round_bias <= 35'd1 << (win_wdata_q[13:8] - 6'd1);
-      end
     end
   end
 
-  // ---------------------------------------------------------------------------
-  // Pass sequence
-  // ---------------------------------------------------------------------------
+  // Sequence the pass
 
   always_comb begin
     end_pass = 1'b0;
@@ -519,7 +505,7 @@ module dpd_engine #(
             end
           end
           P_ALIGN: begin
-            if (phase == 4'(ALIGN_PERIOD - 1) && k == 9'(LAST_K)) begin
+            if (phase == 5'(ALIGN_PERIOD - 1) && k == 9'(LAST_K)) begin
               pass_state <= P_ALIGN_DRAIN;
             end
           end
@@ -554,7 +540,7 @@ module dpd_engine #(
       update_state <= U_FETCH;
       fill_entry <= 7'd0;
       k <= 9'd0;
-      phase <= 4'd0;
+      phase <= 5'd0;
       drain_count <= 2'd0;
     end else begin
       case (pass_state)
@@ -595,30 +581,30 @@ module dpd_engine #(
             end
           endcase
           k <= 9'd1;
-          phase <= 4'd0;
+          phase <= 5'd0;
         end
         P_CAPTURE: begin
           k <= 9'd1;
-          phase <= 4'd0;
+          phase <= 5'd0;
         end
         P_ALIGN: begin
-          if (phase == 4'(ALIGN_PERIOD - 1)) begin
-            phase <= 4'd0;
+          if (phase == 5'(ALIGN_PERIOD - 1)) begin
+            phase <= 5'd0;
             k <= k + 9'd1;
           end else begin
-            phase <= phase + 4'd1;
+            phase <= phase + 5'd1;
           end
         end
         P_CHOOSE: begin
           k <= 9'd0;
-          phase <= 4'd0;
+          phase <= 5'd0;
           update_state <= U_FETCH;
         end
         P_UPDATE: begin
           case (update_state)
             U_FETCH: begin
-              phase <= phase + 4'd1;
-              if (phase == 4'd4) begin
+              phase <= phase + 5'd1;
+              if (phase == 5'(UPDATE_ISSUE_END)) begin
                 update_state <= U_INDEX;
               end
             end
@@ -626,7 +612,7 @@ module dpd_engine #(
               if (cordic_done) begin
                 if (k == 9'd0) begin
                   k <= 9'd1;
-                  phase <= 4'd0;
+                  phase <= 5'd0;
                   update_state <= U_FETCH;
                 end else begin
                   update_state <= U_READ0;
@@ -644,12 +630,9 @@ module dpd_engine #(
               end
             end
             U_WAIT: begin
-              if (table_old1_ready && delta1_ready) begin
-                update_state <= U_SUM;
+              if (table_old1_ready && delta_ready) begin
+                update_state <= U_WRITE0;
               end
-            end
-            U_SUM: begin
-              update_state <= U_WRITE0;
             end
             U_WRITE0: begin
               if (pass_issue) begin
@@ -659,7 +642,7 @@ module dpd_engine #(
             U_WRITE1: begin
               if (pass_issue) begin
                 k <= k + 9'd1;
-                phase <= 4'd0;
+                phase <= 5'd0;
                 update_state <= U_FETCH;
               end
             end
@@ -704,9 +687,7 @@ module dpd_engine #(
     end
   end
 
-  // ---------------------------------------------------------------------------
-  // Table requests of the pass
-  // ---------------------------------------------------------------------------
+  // Request table cycles for the pass
 
   always_comb begin
     pass_want = 1'b0;
@@ -830,19 +811,18 @@ module dpd_engine #(
     if (return_now && return_tap[ENG_READ_LATENCY]) begin
       table_old1 <= eng_rdata[pass_antenna];
     end
-
-    // Add the updates with saturation
-    if (pass_state == P_UPDATE && update_state == U_SUM) begin
-      table_new0[31:16] <= sat16(36'(signed'(table_old0[31:16])) + 36'(delta0_i));
-      table_new0[15:0] <= sat16(36'(signed'(table_old0[15:0])) + 36'(delta0_q));
-      table_new1[31:16] <= sat16(36'(signed'(table_old1[31:16])) + 36'(delta1_i));
-      table_new1[15:0] <= sat16(36'(signed'(table_old1[15:0])) + 36'(delta1_q));
-    end
   end
+
+  // Add the updates with saturation
+  assign table_new0[31:16] = sat16(36'(signed'(table_old0[31:16])) + 36'(signed'(delta[0])));
+  assign table_new0[15:0] = sat16(36'(signed'(table_old0[15:0])) + 36'(signed'(delta[1])));
+  assign table_new1[31:16] = sat16(36'(signed'(table_old1[31:16])) + 36'(signed'(delta[2])));
+  assign table_new1[15:0] = sat16(36'(signed'(table_old1[15:0])) + 36'(signed'(delta[3])));
 
   // Drive the table ports
   // The pass and a window access never address the same pair, because a window access to
-  // the pass antenna is refused.
+  // the pass antenna is refused. The window's request fields come straight from the
+  // latched request, which holds until the acknowledge.
   always_comb begin
     for (int a = 0; a < 4; a++) begin
       if (pass_req_q && pass_antenna == 2'(a)) begin
@@ -853,24 +833,20 @@ module dpd_engine #(
         eng_wdata[a] = pass_wdata_q;
       end else begin
         eng_req[a] = win_req_q && (win_antenna == 2'(a));
-        eng_we[a] = win_we_q;
-        eng_tap[a] = win_tap_q;
-        eng_addr[a] = win_table_addr_q;
-        eng_wdata[a] = win_table_wdata_q;
+        eng_we[a] = win_write;
+        eng_tap[a] = win_addr_q[7];
+        eng_addr[a] = {~active_half[a], win_addr_q[6:0]};
+        eng_wdata[a] = win_wdata_q;
       end
     end
   end
 
-  // ---------------------------------------------------------------------------
-  // Capture memory reads
-  // ---------------------------------------------------------------------------
-
   // Fetch x(k-1), x(k) and o(k-1), o(k), o(k+1) in two reads of each memory
   assign fetch_active = (pass_state == P_ALIGN) || (pass_state == P_UPDATE && update_state == U_FETCH);
-  assign fetch_read_a = fetch_active && (phase == 4'd0);
-  assign fetch_read_b = fetch_active && (phase == 4'd1);
-  assign fetch_take_a = fetch_active && (phase == 4'd2);
-  assign fetch_take_b = fetch_active && (phase == 4'd3);
+  assign fetch_read_a = fetch_active && (phase == 5'd0);
+  assign fetch_read_b = fetch_active && (phase == 5'd1);
+  assign fetch_take_a = fetch_active && (phase == 5'd2);
+  assign fetch_take_b = fetch_active && (phase == 5'd3);
 
   always_comb begin
     seq_ref_rd = fetch_read_a || fetch_read_b;
@@ -899,11 +875,9 @@ module dpd_engine #(
     end
   end
 
-  // ---------------------------------------------------------------------------
-  // Arithmetic
-  // ---------------------------------------------------------------------------
-
-  assign arith_enable = fetch_active || (pass_state == P_ALIGN_DRAIN) || (pass_state == P_UPDATE) || pipe_busy;
+  // Gate the arithmetic clock
+  assign arith_enable = (pass_state == P_ALIGN) || (pass_state == P_ALIGN_DRAIN) ||
+                        (pass_state == P_UPDATE) || pipe_busy;
 
   dpd_clock_gate u_arith_gate (
     .clk         (clk),
@@ -931,180 +905,238 @@ module dpd_engine #(
     end
   end
 
-  // Issue the multiplies of the sequence
-  // Align issues g*o at the three offsets, update issues g*o at the chosen offset once x(k)
-  // is loaded. The squares and the two e*conj(x) products follow from the error stage.
+  // Issue the multiplies of the schedule
+  // Every result is a pair a1*b1 +/- a2*b2 issued in two cycles: g*o for one component of
+  // p, e*e for an energy term, or e*conj(x) for one component of an update.
+  assign align_slot = phase - 5'd3;
+  assign energy_slot = phase - 5'd15;
+  assign update_slot = phase - 5'd12;
+
   always_comb begin
-    case (chosen_offset)
+    case (align_slot[3:2])
+      2'd0: o_group = o_minus;
+      2'd1: o_group = o_zero;
+      default: o_group = o_plus;
+    endcase
+    case (energy_slot[2:1])
+      2'd0: e_group = error[0];
+      2'd1: e_group = error[1];
+      default: e_group = error[2];
+    endcase
+    e_update = error[1];
+    x_update = update_slot[2] ? x_prev : x_cur;
+  end
+
+  always_comb begin
+    issue = 1'b0;
+    issue_first = 1'b1;
+    issue_negate = 1'b0;
+    issue_kind = K_ERROR;
+    issue_comp = 1'b0;
+    issue_offset = 2'd1;
+    issue_a = gain_i;
+    issue_b = o_chosen[31:16];
+
+    // Align: g*o at offsets -1, 0 and +1, then the three energies
+    if (pass_state == P_ALIGN && phase >= 5'd3 && phase <= 5'd14) begin
+      issue = 1'b1;
+      issue_offset = align_slot[3:2];
+      issue_first = !align_slot[0];
+      issue_comp = align_slot[1];
+      case (align_slot[1:0])
+        2'd0: begin
+          issue_a = gain_i;
+          issue_b = o_group[31:16];
+        end
+        2'd1: begin
+          issue_a = gain_q;
+          issue_b = o_group[15:0];
+          issue_negate = 1'b1;
+        end
+        2'd2: begin
+          issue_a = gain_i;
+          issue_b = o_group[15:0];
+        end
+        default: begin
+          issue_a = gain_q;
+          issue_b = o_group[31:16];
+        end
+      endcase
+    end else if (pass_state == P_ALIGN && phase >= 5'd15) begin
+      issue = 1'b1;
+      issue_kind = K_ENERGY;
+      issue_offset = energy_slot[2:1];
+      issue_first = !energy_slot[0];
+      issue_a = energy_slot[0] ? e_group[15:0] : e_group[31:16];
+      issue_b = energy_slot[0] ? e_group[15:0] : e_group[31:16];
+
+    // Update: g*o at the chosen offset, then e*conj(x(k)) and e*conj(x(k-1))
+    end else if (pass_state == P_UPDATE && update_state == U_FETCH && k != 9'd0) begin
+      if (phase >= 5'd4 && phase <= 5'd7) begin
+        issue = 1'b1;
+        issue_first = !phase[0];
+        issue_comp = phase[1];
+        case (phase[1:0])
+          2'd0: begin
+            issue_a = gain_i;
+            issue_b = o_chosen[31:16];
+          end
+          2'd1: begin
+            issue_a = gain_q;
+            issue_b = o_chosen[15:0];
+            issue_negate = 1'b1;
+          end
+          2'd2: begin
+            issue_a = gain_i;
+            issue_b = o_chosen[15:0];
+          end
+          default: begin
+            issue_a = gain_q;
+            issue_b = o_chosen[31:16];
+          end
+        endcase
+      end else if (phase >= 5'd12 && phase <= 5'(UPDATE_ISSUE_END)) begin
+        issue = 1'b1;
+        issue_kind = K_UPDATE;
+        issue_offset = update_slot[2:1];
+        issue_first = !update_slot[0];
+        case ({update_slot[1], update_slot[0]})
+          2'b00: begin
+            issue_a = e_update[31:16];
+            issue_b = x_update[31:16];
+          end
+          2'b01: begin
+            issue_a = e_update[15:0];
+            issue_b = x_update[15:0];
+          end
+          2'b10: begin
+            issue_a = e_update[15:0];
+            issue_b = x_update[31:16];
+          end
+          default: begin
+            issue_a = e_update[31:16];
+            issue_b = x_update[15:0];
+            issue_negate = 1'b1;
+          end
+        endcase
+      end
+    end
+  end
+
+  always_comb begin
+    case (pass_offset)
       2'b11: o_chosen = o_minus;
       2'b01: o_chosen = o_plus;
       default: o_chosen = o_zero;
     endcase
   end
 
-  always_comb begin
-    seq_issue = 1'b0;
-    seq_kind = K_P_ALIGN;
-    seq_offset = 2'd0;
-    seq_b = o_minus;
-    if (pass_state == P_ALIGN) begin
-      if (phase == 4'd3) begin
-        seq_issue = 1'b1;
-        seq_offset = 2'd0;
-        seq_b = o_minus;
-      end else if (phase == 4'd4) begin
-        seq_issue = 1'b1;
-        seq_offset = 2'd1;
-        seq_b = o_zero;
-      end else if (phase == 4'd5) begin
-        seq_issue = 1'b1;
-        seq_offset = 2'd2;
-        seq_b = o_plus;
-      end
-    end else if (pass_state == P_UPDATE && update_state == U_FETCH && phase == 4'd4 && k != 9'd0) begin
-      seq_issue = 1'b1;
-      seq_kind = K_P_UPDATE;
-      seq_b = o_chosen;
-    end
-  end
-
-  assign auto_issue = (e2_valid && (e2_kind == K_P_ALIGN || e2_kind == K_P_UPDATE)) || u1_pending;
-
-  always_comb begin
-    if (u1_pending) begin
-      auto_kind = K_U1;
-    end else if (e2_kind == K_P_ALIGN) begin
-      auto_kind = K_SQUARE;
-    end else begin
-      auto_kind = K_U0;
-    end
-  end
-
+  // Track the pairs through the multiplier
   always_ff @(posedge clk) begin
     if (rst || !pass_busy) begin
-      u1_pending <= 1'b0;
-      s0_valid <= 1'b0;
-      s1_valid <= 1'b0;
-      s2_valid <= 1'b0;
-      s3_valid <= 1'b0;
+      m0_valid <= 1'b0;
+      m1_valid <= 1'b0;
+      m2_valid <= 1'b0;
       e1_valid <= 1'b0;
-      e2_valid <= 1'b0;
       r1_valid <= 1'b0;
     end else begin
-      u1_pending <= e2_valid && (e2_kind == K_P_UPDATE);
-      s0_valid <= seq_issue || auto_issue;
-      s1_valid <= s0_valid;
-      s2_valid <= s1_valid;
-      s3_valid <= s2_valid;
-      e1_valid <= s3_valid && (s3_kind == K_P_ALIGN || s3_kind == K_P_UPDATE);
-      e2_valid <= e1_valid;
-      r1_valid <= s3_valid && (s3_kind == K_U0 || s3_kind == K_U1);
+      m0_valid <= issue;
+      m1_valid <= m0_valid && m0_last;
+      m2_valid <= m1_valid;
+      e1_valid <= m2_valid && (m2_kind == K_ERROR);
+      r1_valid <= m2_valid && (m2_kind == K_UPDATE);
     end
   end
 
-  assign pipe_busy = s0_valid | s1_valid | s2_valid | s3_valid | e1_valid | e2_valid | r1_valid | u1_pending;
+  assign pipe_busy = m0_valid | m1_valid | m2_valid | e1_valid | r1_valid;
+  assign m0_last = !m0_first;
+
+  // Form the Booth rows and add the first product of the pair
+  dpd_partial_products #(
+    .MULTIPLIER_WIDTH (16),
+    .WIDTH            (34)
+  ) u_rows (
+    .multiplicand (m0_a),
+    .multiplier   (m0_b),
+    .negate       (m0_negate),
+    .rows         (booth_rows)
+  );
+
+  assign tree_rows = {booth_rows, m0_first ? 34'd0 : m1_sum, m0_first ? 34'd0 : m1_carry};
+
+  dpd_carry_save #(
+    .ROWS  (11),
+    .WIDTH (34)
+  ) u_tree (
+    .rows  (tree_rows),
+    .sum   (tree_sum),
+    .carry (tree_carry)
+  );
 
   always_ff @(posedge arith_clk) begin
-    // Stage 0: operands
-    if (seq_issue) begin
-      s0_kind <= seq_kind;
-      s0_offset <= seq_offset;
-      s0_conj <= 1'b0;
-      s0_a_i <= gain_i;
-      s0_a_q <= gain_q;
-      s0_b_i <= seq_b[31:16];
-      s0_b_q <= seq_b[15:0];
-    end else if (auto_issue) begin
-      s0_kind <= auto_kind;
-      s0_offset <= e2_offset;
-      s0_conj <= 1'b1;
-      s0_a_i <= e2_error[31:16];
-      s0_a_q <= e2_error[15:0];
-      if (auto_kind == K_SQUARE) begin
-        s0_b_i <= e2_error[31:16];
-        s0_b_q <= e2_error[15:0];
-      end else if (auto_kind == K_U0) begin
-        s0_b_i <= x_cur[31:16];
-        s0_b_q <= x_cur[15:0];
-      end else begin
-        s0_b_i <= x_prev[31:16];
-        s0_b_q <= x_prev[15:0];
-      end
+    // Operands
+    if (issue) begin
+      m0_first <= issue_first;
+      m0_negate <= issue_negate;
+      m0_kind <= issue_kind;
+      m0_comp <= issue_comp;
+      m0_offset <= issue_offset;
+      m0_a <= issue_a;
+      m0_b <= issue_b;
     end
 
-    // Stage 1: partial products, the multiplier split at bit 8
-    s1_kind <= s0_kind;
-    s1_offset <= s0_offset;
-    s1_conj <= s0_conj;
-    s1_hi[0] <= s0_a_i * signed'(s0_b_i[15:8]);
-    s1_lo[0] <= s0_a_i * signed'({1'b0, s0_b_i[7:0]});
-    s1_hi[1] <= s0_a_q * signed'(s0_b_q[15:8]);
-    s1_lo[1] <= s0_a_q * signed'({1'b0, s0_b_q[7:0]});
-    s1_hi[2] <= s0_a_i * signed'(s0_b_q[15:8]);
-    s1_lo[2] <= s0_a_i * signed'({1'b0, s0_b_q[7:0]});
-    s1_hi[3] <= s0_a_q * signed'(s0_b_i[15:8]);
-    s1_lo[3] <= s0_a_q * signed'({1'b0, s0_b_i[7:0]});
+    // Carry-save pair
+    m1_sum <= tree_sum;
+    m1_carry <= tree_carry;
+    m1_kind <= m0_kind;
+    m1_comp <= m0_comp;
+    m1_offset <= m0_offset;
 
-    // Stage 2: products aI*bI, aQ*bQ, aI*bQ, aQ*bI
-    s2_kind <= s1_kind;
-    s2_offset <= s1_offset;
-    s2_conj <= s1_conj;
-    for (int j = 0; j < 4; j++) begin
-      s2_product[j] <= (32'(s1_hi[j]) <<< 8) + 32'(s1_lo[j]);
-    end
+    // Resolved pair
+    m2_value <= signed'(m1_sum + m1_carry);
+    m2_kind <= m1_kind;
+    m2_comp <= m1_comp;
+    m2_offset <= m1_offset;
 
-    // Stage 3: a*b or a*conj(b)
-    s3_kind <= s2_kind;
-    s3_offset <= s2_offset;
-    if (s2_conj) begin
-      s3_i <= 33'(s2_product[0]) + 33'(s2_product[1]);
-      s3_q <= 33'(s2_product[3]) - 33'(s2_product[2]);
-    end else begin
-      s3_i <= 33'(s2_product[0]) - 33'(s2_product[1]);
-      s3_q <= 33'(s2_product[2]) + 33'(s2_product[3]);
-    end
+    // Round g*o to the sample scale
+    e1_value <= 20'((m2_value + 34'sd8192) >>> 14);
+    e1_comp <= m2_comp;
+    e1_offset <= m2_offset;
 
-    // Error stage 1: round g*o to the sample scale
-    e1_kind <= s3_kind;
-    e1_offset <= s3_offset;
-    e1_i <= 20'((34'(s3_i) + 34'sd8192) >>> 14);
-    e1_q <= 20'((34'(s3_q) + 34'sd8192) >>> 14);
-
-    // Error stage 2: e = sat16(x - p)
+    // Form e = sat16(x - p)
     if (e1_valid) begin
-      e2_kind <= e1_kind;
-      e2_offset <= e1_offset;
-      e2_error <= {sat16(36'(e2_diff_i)), sat16(36'(e2_diff_q))};
+      if (e1_comp) begin
+        error[e1_offset][15:0] <= sat16(36'(e2_diff));
+      end else begin
+        error[e1_offset][31:16] <= sat16(36'(e2_diff));
+      end
     end
 
     // Round the update by MU_SHIFT
-    r1_kind <= s3_kind;
-    r1_i <= 35'(s3_i) + signed'(round_bias);
-    r1_q <= 35'(s3_q) + signed'(round_bias);
-    if (r1_valid && r1_kind == K_U0) begin
-      delta0_i <= r1_i >>> round_shift;
-      delta0_q <= r1_q >>> round_shift;
-    end
-    if (r1_valid && r1_kind == K_U1) begin
-      delta1_i <= r1_i >>> round_shift;
-      delta1_q <= r1_q >>> round_shift;
+    // The update is limited to 18 bits, because any update beyond that saturates every
+    // entry in the same direction as the full value does.
+    r1_value <= 35'(m2_value) + signed'(round_bias);
+    r1_index <= m2_offset;
+    if (r1_valid) begin
+      delta[r1_index] <= sat18(r1_value >>> round_shift);
     end
   end
 
-  assign e2_diff_i = 21'(signed'(x_cur[31:16])) - 21'(e1_i);
-  assign e2_diff_q = 21'(signed'(x_cur[15:0])) - 21'(e1_q);
+  assign e2_diff = 21'(signed'(e1_comp ? x_cur[15:0] : x_cur[31:16])) - 21'(e1_value);
+  assign round_bias = (round_shift == 6'd0) ? 35'd0 : (35'd1 << (round_shift - 6'd1));
 
-  // Note the arrival of the second update, which always follows the first
+  // Note the last update component, which arrives after the other three
   always_ff @(posedge clk) begin
     if (rst || fetch_read_a) begin
-      delta1_ready <= 1'b0;
-    end else if (r1_valid && r1_kind == K_U1) begin
-      delta1_ready <= 1'b1;
+      delta_ready <= 1'b0;
+    end else if (r1_valid && r1_index == 2'd3) begin
+      delta_ready <= 1'b1;
     end
   end
 
   // Accumulate the error energy at each offset
-  assign energy_enable = (pass_state == P_CAPTURE) || (pass_state == P_ALIGN) || (pass_state == P_ALIGN_DRAIN);
+  assign energy_enable = (pass_state == P_CAPTURE) || (pass_state == P_ALIGN) ||
+                         (pass_state == P_ALIGN_DRAIN);
 
   dpd_clock_gate u_energy_gate (
     .clk         (clk),
@@ -1119,8 +1151,8 @@ module dpd_engine #(
       energy[0] <= 41'd0;
       energy[1] <= 41'd0;
       energy[2] <= 41'd0;
-    end else if (s3_valid && s3_kind == K_SQUARE) begin
-      energy[s3_offset] <= energy[s3_offset] + 41'(s3_i[31:0]);
+    end else if (m2_valid && m2_kind == K_ENERGY) begin
+      energy[m2_offset] <= energy[m2_offset] + 41'(m2_value[31:0]);
     end
   end
 
@@ -1136,11 +1168,8 @@ module dpd_engine #(
     end
   end
 
-  // ---------------------------------------------------------------------------
-  // Envelope index of x(k)
-  // ---------------------------------------------------------------------------
-
-  assign cordic_start = (pass_state == P_UPDATE) && (update_state == U_FETCH) && (phase == 4'd4);
+  // Compute the envelope index of x(k)
+  assign cordic_start = (pass_state == P_UPDATE) && (update_state == U_FETCH) && (phase == 5'd4);
 
   dpd_engine_cordic u_cordic (
     .clk     (clk),
@@ -1151,12 +1180,5 @@ module dpd_engine #(
     .index   (cordic_index),
     .done    (cordic_done)
   );
-
-  // ---------------------------------------------------------------------------
-  // Checks
-  // ---------------------------------------------------------------------------
-
-  // The fixed align schedule must never issue two multiplies in one cycle
-  assert property (@(posedge clk) disable iff (rst) !(seq_issue && auto_issue));
 
 endmodule
