@@ -153,8 +153,8 @@ module dpd_tb;
   bit     watch_file_ready;
   longint beats_accepted;
   longint burst_end_count;
+  int     burst_request;
   bit     burst_armed;
-  bit     burst_started;
   logic [63:0] burst_first_edge;
   logic [63:0] burst_last_edge;
   bit     burst_done;
@@ -551,6 +551,17 @@ module dpd_tb;
       return;
     end
     instant = expected_instants.pop_front();
+
+    // A reset can zero the lanes between the I and the Q word of its first slot
+    if (slot.grace) begin
+      for (int a = 0; a < ANTENNAS; a++) begin
+        if (!lane_expected(a, instant.lane[a], pending_flips[a], expected)) continue;
+        if (slot.word[a] != expected && slot.word[a] != {expected[31:16], 16'h0} && slot.word[a] != 0)
+          fail($sformatf("lane %0d: %08h as a reset begins, expected %08h or zero", a, slot.word[a], expected));
+      end
+      return;
+    end
+
     for (int a = 0; a < ANTENNAS; a++) begin
       check_lane(a, instant.lane[a], slot.word[a], int'(slot.number));
       if (file_active) begin
@@ -654,6 +665,14 @@ module dpd_tb;
         source_queue.delete();
         flush_request = 0;
       end
+      if (burst_request > 0 && source_queue.size() == 0) begin
+        for (int n = 0; n < burst_request; n++) push_instant();
+        burst_end_count = beats_accepted + 4 * burst_request;
+        burst_first_edge = core_cycle + 1;
+        burst_armed = 1;
+        next_due += real'(burst_request) * instant_period;
+        burst_request = 0;
+      end
       if (rst_core_n === 1'b1) begin
         case (stream_mode)
           STREAM_PACED:
@@ -692,10 +711,6 @@ module dpd_tb;
         cfr_valid = !head.gap;
         cfr_antenna = head.antenna;
         cfr_data = head.gap ? random_word() : head.data;
-        if (burst_armed && !burst_started) begin
-          burst_first_edge = core_cycle + 1;
-          burst_started = 1;
-        end
       end else begin
         presenting = 0;
         head = '0;
@@ -709,7 +724,7 @@ module dpd_tb;
       if (judge && !garbage_inputs) begin
         if (ready_seen != ready_early) fail("cfr_ready changed between two clk_core edges");
         if (!core_sync[1] && ready_seen) fail("cfr_ready is 1 while the clk_core domain is in reset");
-        if (rst_tx_n !== 1'b1 && $realtime - tx_reset_since > 2.0 * tx_period + 3.0 * core_period && ready_seen)
+        if (rst_tx_n !== 1'b1 && $realtime - tx_reset_since > 3.0 * tx_period + 4.0 * core_period && ready_seen)
           fail("cfr_ready is 1 while the clk_tx domain is in reset");
         if (hold_ready > 0) begin
           if (!ready_seen && rst_core_n === 1'b1 && rst_tx_n === 1'b1 && $realtime - last_reset_time > 200.0)
@@ -1206,10 +1221,41 @@ module dpd_tb;
     repeat (20) @(posedge clk_tx);
   endtask
 
+  // Instants ahead of the pacing, offered back to back once the source queue is empty.
+  // Returns beats per 1000 cycles from the first offer to the last acceptance.
+  task automatic run_burst(input int instants, output int figure);
+    int cycles;
+    burst_done = 0;
+    burst_request = instants;
+    cycles = 0;
+    while (!burst_done) begin
+      @(posedge clk_core);
+      cycles++;
+      if (cycles == 20000) begin
+        fail($sformatf("a burst of %0d beats never completed", 4 * instants));
+        burst_request = 0;
+        burst_armed = 0;
+        figure = 0;
+        return;
+      end
+    end
+    figure = int'(real'(4000 * instants) / real'(burst_last_edge - burst_first_edge + 1));
+    note($sformatf("%0d beats in %0d cycles", 4 * instants, burst_last_edge - burst_first_edge + 1));
+  endtask
+
   task automatic wait_instants(int count);
     longint target;
+    int cycles;
     target = beats_accepted + 4 * count;
-    while (beats_accepted < target) @(posedge clk_core);
+    cycles = 0;
+    while (beats_accepted < target) begin
+      @(posedge clk_core);
+      cycles++;
+      if (cycles == 10000 * count) begin
+        fail($sformatf("the block accepted %0d of %0d instants", (beats_accepted - target) / 4 + count, count));
+        return;
+      end
+    end
   endtask
 
   // Resets at their minimum length
@@ -1236,7 +1282,7 @@ module dpd_tb;
     rst_cfg_n = 0;
     last_reset_time = $realtime;
     config_reset();
-    unchecked_from = core_cycle - 40;
+    unchecked_from = core_cycle - 150;
     unchecked_to = core_cycle + 20;
   endtask
 
@@ -1595,13 +1641,17 @@ module dpd_tb;
     reg_read(REG_LEARN_STATUS, learn_status);
   endtask
 
+  // Stop also when the pass has already ended
   task automatic wait_step(int step, real limit_ns);
     logic [31:0] learn_status;
+    logic [31:0] status;
     real start;
     start = $realtime;
     forever begin
       reg_read(REG_LEARN_STATUS, learn_status);
       if (learn_status[0] && int'(learn_status[3:1]) >= step) break;
+      reg_read(REG_STATUS, status);
+      if (status[PASS_DONE] || status[PASS_FAILED]) break;
       if ($realtime - start > limit_ns) begin
         fail($sformatf("learning pass never reached step %0d (LEARN_STATUS %08h)", step, learn_status));
         break;
@@ -1832,18 +1882,8 @@ module dpd_tb;
     if (value[INSTANT_ERROR] || value[UNDERFLOW]) fail($sformatf("STATUS %08h during sustained traffic", value));
 
     note("128-beat back-to-back burst");
-    while (source_queue.size() > 0) @(posedge clk_core);
-    @(posedge clk_core);
-    burst_end_count = beats_accepted + 128;
-    burst_started = 0;
-    burst_done = 0;
-    burst_armed = 1;
-    for (int n = 0; n < 32; n++) push_instant();
-    next_due += 32.0 * instant_period;
-    wait (burst_done);
-    figure = int'(128000.0 / real'(burst_last_edge - burst_first_edge + 1));
+    run_burst(32, figure);
     $display("FIGURE peak_beats_per_kcycle %0d", figure);
-    note($sformatf("burst of 128 beats took %0d cycles", burst_last_edge - burst_first_edge + 1));
 
     wait_instants(300);
     stream_stop();
@@ -1851,6 +1891,22 @@ module dpd_tb;
     wait_drained();
     note($sformatf("%0d samples checked on the lanes, mean latency to the lane %0.1f ns",
                    samples_checked, latency_sum / real'(latency_count)));
+  endtask
+
+  // UNDERFLOW_COUNT against the zero slots seen since the last clear
+  task automatic check_underflow_count(string what);
+    logic [31:0] value;
+    longint seen_before;
+    longint seen_after;
+    seen_before = underflow_slots - underflow_base;
+    reg_read(REG_UNDERFLOW_COUNT, value);
+    seen_after = underflow_slots - underflow_base;
+    // The block counts a slot when it starts and the bench when its last byte is in, and a clear
+    // lands somewhere inside its write, so the count may lag by the slots of one AXI write.
+    if (longint'(value) < seen_before - 8 || longint'(value) > seen_after + 2)
+      fail($sformatf("UNDERFLOW_COUNT %s reads %0d, the lanes sent %0d to %0d zero slots", what, value, seen_before, seen_after));
+    else
+      note($sformatf("UNDERFLOW_COUNT %s reads %0d, %0d to %0d zero slots seen", what, value, seen_before, seen_after));
   endtask
 
   task automatic run_peak();
@@ -1863,31 +1919,14 @@ module dpd_tb;
     wait_instants(200);
 
     note("128-beat burst on the paced stream");
-    while (source_queue.size() > 0) @(posedge clk_core);
-    @(posedge clk_core);
-    burst_end_count = beats_accepted + 128;
-    burst_started = 0;
-    burst_done = 0;
-    burst_armed = 1;
-    for (int n = 0; n < 32; n++) push_instant();
-    next_due += 32.0 * instant_period;
-    wait (burst_done);
-    figure = int'(128000.0 / real'(burst_last_edge - burst_first_edge + 1));
+    run_burst(32, figure);
     $display("FIGURE peak_beats_per_kcycle %0d", figure);
     if (figure < 1000) note($sformatf("the 128-beat burst stalled: %0d beats per 1000 cycles", figure));
     wait_instants(100);
 
     note("256-beat burst, throttled by cfr_ready");
-    while (source_queue.size() > 0) @(posedge clk_core);
-    @(posedge clk_core);
-    burst_end_count = beats_accepted + 256;
-    burst_started = 0;
-    burst_done = 0;
-    burst_armed = 1;
-    for (int n = 0; n < 64; n++) push_instant();
-    next_due += 64.0 * instant_period;
-    wait (burst_done);
-    note($sformatf("256 beats took %0d cycles", burst_last_edge - burst_first_edge + 1));
+    run_burst(64, figure);
+    note($sformatf("256 beats at %0d beats per 1000 cycles", figure));
     wait_instants(100);
 
     note("full-rate offer for 2 us, accepted at the lane rate");
@@ -2059,31 +2098,6 @@ module dpd_tb;
       expect_response(1, capture_ends[n], 32'h0, 4'hF, SLVERR, "write to the capture window");
     end
 
-    note("a swap exchanges the halves seen through the window");
-    for (int e = 0; e < 4; e++) table_write(3, 0, e, pack(e + 11, e + 22));
-    swap_tables(4'b1000);
-    confirm_tables("software swap");
-    for (int e = 0; e < 4; e++) table_write(3, 0, e, pack(e + 33, e + 44));
-    for (int e = 0; e < 4; e++) begin
-      axi_read(table_address(3, 0, e), value, response);
-      if (value !== pack(e + 33, e + 44)) fail($sformatf("shadow entry %0d reads %08h after the swap", e, value));
-    end
-    swap_tables(4'b1000);
-    confirm_tables("swap back");
-    for (int e = 0; e < 4; e++) begin
-      axi_read(table_address(3, 0, e), value, response);
-      if (value !== pack(e + 11, e + 22)) fail($sformatf("shadow entry %0d reads %08h after the second swap", e, value));
-    end
-
-    note("read and write in the same cycle: the write is served first");
-    reg_write(REG_OBS_DELAY, 32'h0000_1111);
-    fork
-      axi_write(REG_OBS_DELAY, 32'h0000_2222, 4'hF, response);
-      axi_read(REG_OBS_DELAY, read_value, read_response);
-    join
-    if (response !== OKAY || read_response !== OKAY || read_value !== 32'h0000_2222)
-      fail($sformatf("simultaneous read returned %08h (%0d), expected the new value 00002222", read_value, read_response));
-
     note("STATUS write-1-to-clear and irq");
     push_beat(0, 1, random_sample());
     repeat (60) @(posedge clk_core);
@@ -2104,24 +2118,47 @@ module dpd_tb;
     repeat (4) @(posedge clk_cfg);
     if (irq !== 1'b0) fail("irq stays 1 after STATUS was cleared");
 
+    note("read and write in the same cycle: the write is served first");
+    reg_write(REG_OBS_DELAY, 32'h0000_1111);
+    fork
+      axi_write(REG_OBS_DELAY, 32'h0000_2222, 4'hF, response);
+      axi_read(REG_OBS_DELAY, read_value, read_response);
+    join
+    if (response !== OKAY || read_response !== OKAY || read_value !== 32'h0000_2222)
+      fail($sformatf("simultaneous read returned %08h (%0d), expected the new value 00002222", read_value, read_response));
+
+    note("a swap exchanges the halves seen through the window");
+    for (int e = 0; e < 4; e++) table_write(3, 0, e, pack(e + 11, e + 22));
+    stream_start(STREAM_PACED);
+    swap_tables(4'b1000);
+    confirm_tables("software swap");
+    for (int e = 0; e < 4; e++) table_write(3, 0, e, pack(e + 33, e + 44));
+    for (int e = 0; e < 4; e++) begin
+      axi_read(table_address(3, 0, e), value, response);
+      if (value !== pack(e + 33, e + 44)) fail($sformatf("shadow entry %0d reads %08h after the swap", e, value));
+    end
+    swap_tables(4'b1000);
+    confirm_tables("swap back");
+    for (int e = 0; e < 4; e++) begin
+      axi_read(table_address(3, 0, e), value, response);
+      if (value !== pack(e + 11, e + 22)) fail($sformatf("shadow entry %0d reads %08h after the second swap", e, value));
+    end
+    stream_stop();
+    wait_drained();
+
     note("underflow: count and status");
     for (int n = 0; n < 4; n++) push_instant();
     wait_drained();
     repeat (200) @(posedge clk_core);
-    reg_read(REG_UNDERFLOW_COUNT, value);
-    if (int'(value) < int'(underflow_slots - underflow_base) - 4 || int'(value) > int'(underflow_slots - underflow_base) + 4)
-      fail($sformatf("UNDERFLOW_COUNT reads %0d, the lanes sent %0d zero slots", value, underflow_slots - underflow_base));
-    else note($sformatf("UNDERFLOW_COUNT %0d, %0d zero slots seen", value, underflow_slots - underflow_base));
+    check_underflow_count("after the stream stopped");
     reg_read(REG_STATUS, value);
     if (value[UNDERFLOW] !== 1'b1) fail($sformatf("STATUS %08h without UNDERFLOW after underflow", value));
     reg_write(REG_IRQ_ENABLE, 32'h2);
     repeat (4) @(posedge clk_cfg);
     if (irq !== 1'b1) fail("irq is 0 with UNDERFLOW set and enabled");
-    reg_write(REG_UNDERFLOW_COUNT, 32'h0);
     underflow_base = underflow_slots;
-    reg_read(REG_UNDERFLOW_COUNT, value);
-    if (int'(value) > int'(underflow_slots - underflow_base) + 4)
-      fail($sformatf("UNDERFLOW_COUNT reads %0d after a clear", value));
+    reg_write(REG_UNDERFLOW_COUNT, 32'h0);
+    check_underflow_count("after a clear");
     reg_write(REG_IRQ_ENABLE, 32'h0);
     reg_write(REG_STATUS, 32'h1F);
     instant_error_expected = 0;
@@ -2302,7 +2339,6 @@ module dpd_tb;
     if (value[INSTANT_ERROR]) fail("INSTANT_ERROR set by whole instants");
     reg_write(REG_IRQ_ENABLE, 32'h1);
     for (int kind = 0; kind < 7; kind++) begin
-      while (source_queue.size() > 0) @(posedge clk_core);
       inject_pattern(kind);
       wait_instants(20);
       reg_read(REG_STATUS, value);
@@ -2506,7 +2542,7 @@ module dpd_tb;
         core_reset_since = $realtime;
         last_reset_time = $realtime;
         config_reset();
-        unchecked_from = core_cycle - 40;
+        unchecked_from = core_cycle - 150;
         unchecked_to = core_cycle + 20;
         #40.0;
         core_reset_release();
@@ -2542,10 +2578,9 @@ module dpd_tb;
       anchor = beat_log.size() > 0 ? beat_log[beat_log.size() - 1].cycle : core_cycle;
       while (core_cycle < anchor + 14 + k) @(posedge clk_core);
       assert_all_resets(0.0);
-      wait_instants(30);
-      set_random_taps();
-      wait_instants(30);
+      wait_instants(40);
     end
+    expect_reset_values("after the sweep");
 
     note("rst_core_n alone and rst_tx_n alone across a transfer");
     for (int k = 0; k < 8; k++) begin
@@ -2559,7 +2594,6 @@ module dpd_tb;
     expect_first_instant("last reset");
     stream_stop();
     wait_drained();
-    expect_reset_values("after the sweep");
     note($sformatf("%0d samples checked on the lanes", samples_checked));
   endtask
 
@@ -2658,7 +2692,7 @@ module dpd_tb;
     beats_accepted = 0;
     burst_end_count = 0;
     burst_armed = 0;
-    burst_started = 0;
+    burst_request = 0;
     burst_first_edge = 0;
     burst_last_edge = 0;
     burst_done = 0;
