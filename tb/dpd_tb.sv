@@ -98,7 +98,6 @@ module dpd_tb;
 
   typedef struct packed {
     logic [3:0][31:0] word;
-    logic [31:0]      number;
     logic [31:0]      epoch;
     logic             grace;
     logic             must_zero;
@@ -111,11 +110,6 @@ module dpd_tb;
     logic [31:0] y;
     logic [63:0] cycle;
   } beat_record_t;
-
-  typedef struct packed {
-    logic [31:0] word;
-    logic [31:0] source_slot;
-  } observation_t;
 
   // Run control
   string  test_name;
@@ -131,7 +125,6 @@ module dpd_tb;
 
   // Clock and reset bookkeeping
   logic [63:0] core_cycle;
-  logic [63:0] cfg_cycle;
   logic [1:0]  core_sync;
   logic [1:0]  cfg_sync;
   real    core_reset_since;
@@ -197,14 +190,10 @@ module dpd_tb;
   bit          lanes_started;
   longint      underflow_slots;
   longint      underflow_base;
-  real         last_underflow_time;
-  longint      slot_counter;
   longint      samples_checked;
   real         latency_sum;
   longint      latency_count;
-  real         lanes_started_time;
   logic [31:0] observed_word [int];
-  int          sample_slot [int];
   logic [31:0] file_expected [4][$];
   bit          file_active;
   int          saturated_high;
@@ -213,16 +202,13 @@ module dpd_tb;
   // Lane history for the observation loop
   real         history_time [HISTORY];
   logic [31:0] history_word [HISTORY][4];
-  int          history_slot [HISTORY];
   int          history_head;
 
   // Observation driver
   int           obs_antenna;
   logic [31:0]  obs_gain;
-  observation_t obs_log [$];
 
   // AXI
-  bit          axi_dropped;
   int          axi_latency;
 
   // Case files
@@ -461,7 +447,7 @@ module dpd_tb;
   endfunction
 
   // Lane checker
-  function automatic void check_lane(int antenna, sample_t sample, logic [31:0] observed, int slot_number);
+  function automatic void check_lane(int antenna, sample_t sample, logic [31:0] observed);
     logic [31:0] expected;
     logic [31:0] first;
     bit known;
@@ -489,7 +475,6 @@ module dpd_tb;
       end
     end
     observed_word[int'(sample.serial)] = observed;
-    sample_slot[int'(sample.serial)] = slot_number;
     samples_checked++;
     if (word_i(observed) == 32767 || word_q(observed) == 32767) saturated_high++;
     if (word_i(observed) == -32768 || word_q(observed) == -32768) saturated_low++;
@@ -535,7 +520,6 @@ module dpd_tb;
       if (!expected_zero) begin
         if (lanes_started && !slot.grace) begin
           underflow_slots++;
-          last_underflow_time = $realtime;
         end
         return;
       end
@@ -543,7 +527,6 @@ module dpd_tb;
 
     if (!lanes_started) begin
       lanes_started = 1;
-      lanes_started_time = $realtime;
     end
 
     if (expected_instants.size() == 0) begin
@@ -563,7 +546,7 @@ module dpd_tb;
     end
 
     for (int a = 0; a < ANTENNAS; a++) begin
-      check_lane(a, instant.lane[a], slot.word[a], int'(slot.number));
+      check_lane(a, instant.lane[a], slot.word[a]);
       if (file_active) begin
         if (file_expected[a].size() == 0)
           fail($sformatf("lane %0d: %08h beyond the case's expected outputs", a, slot.word[a]));
@@ -796,15 +779,12 @@ module dpd_tb;
         end
       end else if (have_i) begin
         for (int n = 0; n < 4; n++) slot.word[n] = {i_word[n], high[n], low[n]};
-        slot.number = 32'(slot_counter);
         slot.epoch = 32'(epoch);
         slot.grace = grace;
         slot.must_zero = must_zero;
         slot.time_ps = 64'(longint'(i_time * 1000.0));
-        slot_counter++;
         history_head = (history_head + 1) % HISTORY;
         history_time[history_head] = i_time;
-        history_slot[history_head] = int'(slot.number);
         for (int n = 0; n < 4; n++) history_word[history_head][n] = slot.word[n];
         check_slot(slot);
         have_i = 0;
@@ -821,26 +801,20 @@ module dpd_tb;
     return pack(sat16(p_i), sat16(p_q));
   endfunction
 
-  function automatic observation_t observation_source(real target);
-    observation_t result;
+  function automatic logic [31:0] observation_source(real target);
     int best;
     best = -1;
     for (int n = 0; n < HISTORY; n++) begin
       if (history_time[n] <= target && history_time[n] > 0.0 && (best < 0 || history_time[n] > history_time[best])) best = n;
     end
-    result.word = 0;
-    result.source_slot = '1;
-    if (best >= 0 && target - history_time[best] < 2.5 * tx_period) begin
-      result.word = loop_product(obs_gain, history_word[best][obs_antenna]);
-      result.source_slot = history_slot[best];
-    end
-    return result;
+    if (best >= 0 && target - history_time[best] < 2.5 * tx_period) return loop_product(obs_gain, history_word[best][obs_antenna]);
+    return 0;
   endfunction
 
   task automatic obs_driver();
     int edge_count;
     int next_edge;
-    observation_t sample;
+    logic [31:0] sample;
     edge_count = -1;
     sample = '0;
     obs_data = 0;
@@ -850,16 +824,15 @@ module dpd_tb;
       next_edge = (rst_obs_n === 1'b1) ? edge_count + 1 : -1;
       if (next_edge >= 0 && next_edge % 2 == 0) begin
         sample = observation_source($realtime - real'(OBS_PATH) * 2.0 * tx_period);
-        obs_log.push_back(sample);
       end
       if (next_edge < 0) obs_data = 8'(random_word());
-      else obs_data = (next_edge % 2 == 0) ? sample.word[31:24] : sample.word[15:8];
+      else obs_data = (next_edge % 2 == 0) ? sample[31:24] : sample[15:8];
 
       @(posedge clk_obs);
       edge_count = (rst_obs_n === 1'b1) ? edge_count + 1 : -1;
       #(obs_period / 4.0);
       if (edge_count < 0) obs_data = 8'(random_word());
-      else obs_data = (edge_count % 2 == 0) ? sample.word[23:16] : sample.word[7:0];
+      else obs_data = (edge_count % 2 == 0) ? sample[23:16] : sample[7:0];
     end
   endtask
 
@@ -873,7 +846,6 @@ module dpd_tb;
     handshake = 0;
     forever begin
       @(posedge clk_cfg);
-      cfg_cycle++;
       if (judge && handshake && !cfg_sync[1]) fail("an AXI handshake completed while the clk_cfg domain is in reset");
       cfg_sync[1] = cfg_sync[0];
       cfg_sync[0] = rst_cfg_n;
@@ -1074,7 +1046,6 @@ module dpd_tb;
     wait (!write_pending);
     response = write_response;
     axi_latency = write_latency;
-    axi_dropped = write_dropped;
   endtask
 
   task automatic axi_read(input logic [15:0] address, output logic [31:0] data, output logic [1:0] response);
@@ -1084,7 +1055,6 @@ module dpd_tb;
     data = read_data;
     response = read_response;
     axi_latency = read_latency;
-    axi_dropped = read_dropped;
   endtask
 
   // Register access
@@ -2462,8 +2432,6 @@ module dpd_tb;
     logic [31:0] value;
     logic [31:0] read_value;
     logic [1:0] response;
-    logic [31:0] status;
-    logic [31:0] learn_status;
     int active_before;
     startup();
     set_random_taps();
@@ -2608,15 +2576,15 @@ module dpd_tb;
       repeat (random_range(50, 300)) begin
         @(posedge clk_cfg);
         #(0.06 * cfg_period);
-        axi_awvalid = random_word() & 1;
+        axi_awvalid = 1'(random_word());
         axi_awaddr = 16'(random_word());
-        axi_wvalid = random_word() & 1;
+        axi_wvalid = 1'(random_word());
         axi_wdata = random_word();
         axi_wstrb = 4'(random_word());
-        axi_bready = random_word() & 1;
-        axi_arvalid = random_word() & 1;
+        axi_bready = 1'(random_word());
+        axi_arvalid = 1'(random_word());
         axi_araddr = 16'(random_word());
-        axi_rready = random_word() & 1;
+        axi_rready = 1'(random_word());
       end
     join
     axi_awvalid = 0;
@@ -2674,7 +2642,6 @@ module dpd_tb;
     errors = 0;
     judge = 0;
     core_cycle = 0;
-    cfg_cycle = 0;
     core_sync = 0;
     cfg_sync = 0;
     core_reset_since = 0.0;
@@ -2703,19 +2670,15 @@ module dpd_tb;
     lanes_started = 0;
     underflow_slots = 0;
     underflow_base = 0;
-    last_underflow_time = 0.0;
-    slot_counter = 0;
     samples_checked = 0;
     latency_sum = 0.0;
     latency_count = 0;
-    lanes_started_time = 0.0;
     file_active = 0;
     saturated_high = 0;
     saturated_low = 0;
     history_head = 0;
     obs_antenna = 0;
     obs_gain = pack(UNITY, 0);
-    axi_dropped = 0;
     axi_latency = 0;
     write_pending = 0;
     read_pending = 0;
@@ -2729,7 +2692,6 @@ module dpd_tb;
     case_serial_base = 0;
     for (int n = 0; n < HISTORY; n++) begin
       history_time[n] = 0.0;
-      history_slot[n] = 0;
       for (int a = 0; a < ANTENNAS; a++) history_word[n][a] = 0;
     end
     for (int a = 0; a < ANTENNAS; a++)
