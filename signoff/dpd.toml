@@ -31,3 +31,8 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after floorplan and stitched after global placement"
+
+[power]
+workload = "test=workload,seed=1"
+from_ns = "traffic_start_ns"
+to_ns = "traffic_end_ns"
