@@ -2135,27 +2135,30 @@ module dpd_tb;
   endtask
 
   task automatic run_learn();
-    int alignment_full;
-    int alignment_paced;
-    real latency_full;
-    real latency_paced;
-    model_check_learning("learn_unity");
-    model_check_learning("learn_saturate");
+    string cases [2];
+    int modes [2];
+    int strides [2];
+    int alignment [2];
+    real latency [2];
+    cases = '{"learn_unity", "learn_saturate"};
+    modes = '{STREAM_PERIOD_FULL, STREAM_PERIOD_PACED};
+    strides = '{1, 8};
+    foreach (cases[n]) model_check_learning(cases[n]);
     startup();
     reg_write(REG_OBS_DELAY, OBS_DELAY_SETTING);
 
-    run_learning_case("learn_unity", STREAM_PERIOD_FULL, 1, alignment_full, latency_full);
-
-    note("rst_obs_n alone, then a pass that depends on the observation parity");
-    pulse_obs_reset();
-    run_learning_case("learn_saturate", STREAM_PERIOD_PACED, 8, alignment_paced, latency_paced);
-
-    if (alignment_full != 9 && alignment_paced != 9) begin
-      note($sformatf("pairing at full rate (lane latency %0.1f ns): offset %0d; paced (%0.1f ns): offset %0d",
-                     latency_full, -alignment_full, latency_paced, -alignment_paced));
-      if (latency_full - latency_paced < 4.0)
-        note("the two passes ran at similar FIFO fill");
+    // The first case runs at full offer, the second paced after rst_obs_n alone
+    foreach (cases[n]) begin
+      if (n > 0) begin
+        note("rst_obs_n alone, then a pass that depends on the observation parity");
+        pulse_obs_reset();
+      end
+      run_learning_case(cases[n], modes[n], strides[n], alignment[n], latency[n]);
     end
+
+    if (alignment[0] != 9 && alignment[1] != 9)
+      note($sformatf("pairing at full offer (lane latency %0.1f ns): offset %0d; paced (%0.1f ns): offset %0d",
+                     latency[0], -alignment[0], latency[1], -alignment[1]));
     stream_stop();
     wait_drained();
   endtask
@@ -2339,22 +2342,19 @@ module dpd_tb;
     int diagonal;
     logic [31:0] corners [12];
     int deltas [6];
+    string cases [4];
     deltas = '{-2, -1, 0, 1, 2, 128};
-    model_check_case("dp_identity");
-    model_check_case("dp_fullscale");
-    model_check_case("dp_taps");
-    model_check_case("dp_tables");
+    cases = '{"dp_identity", "dp_fullscale", "dp_taps", "dp_tables"};
+    foreach (cases[n]) model_check_case(cases[n]);
     startup();
 
-    run_datapath_case("dp_identity", 0);
-    pulse_core_reset();
-    run_datapath_case("dp_fullscale", 0);
-    if (!observed_word.exists(case_serial_base + 1) || observed_word[case_serial_base + 1] !== 32'h7FFF_0000)
-      fail("R4: lane 1's first sample of case dp_fullscale is not 7fff0000");
-    pulse_core_reset();
-    run_datapath_case("dp_taps", 0);
-    pulse_core_reset();
-    run_datapath_case("dp_tables", 0);
+    // Each case starts from zero histories
+    foreach (cases[n]) begin
+      if (n > 0) pulse_core_reset();
+      run_datapath_case(cases[n], 0);
+      if (cases[n] == "dp_fullscale" && (!observed_word.exists(case_serial_base + 1) || observed_word[case_serial_base + 1] !== 32'h7FFF_0000))
+        fail("R4: lane 1's first sample of case dp_fullscale is not 7fff0000");
+    end
 
     note("envelope index sweep on antenna 0 with a distinct gain per entry");
     for (int k = 0; k < XTALK_TAPS; k++) set_tap(0, 1, k, 16'h0);
