@@ -1,0 +1,31 @@
+// Behavioural model of the kit macro fakeram7_256x32
+
+module fakeram7_256x32 (
+  output logic [31:0] rd_out,
+  input  logic [7:0]  addr_in,
+  input  logic        we_in,
+  input  logic [31:0] wd_in,
+  input  logic        clk,
+  input  logic        ce_in
+);
+
+  logic [31:0] memory [256];
+
+  // Write the addressed word
+  always_ff @(posedge clk) begin
+    if (ce_in && we_in) begin
+      memory[addr_in] <= wd_in;
+    end
+  end
+
+  // Read the addressed word, hold while disabled
+  // The macro does not define rd_out after a write, so the model drives X there.
+  always_ff @(posedge clk) begin
+    if (ce_in && we_in) begin
+      rd_out <= 'x;
+    end else if (ce_in) begin
+      rd_out <= memory[addr_in];
+    end
+  end
+
+endmodule
