@@ -545,7 +545,11 @@ module dpd_engine #(
     end else begin
       case (pass_state)
         P_IDLE: begin
-          fill_state <= table_valid[win_wdata_q[1:0]] ? F_READ0 : F_WRITE0;
+          if (table_valid[win_wdata_q[1:0]]) begin
+            fill_state <= F_READ0;
+          end else begin
+            fill_state <= F_WRITE0;
+          end
           fill_entry <= 7'd0;
         end
         P_FILL: begin
@@ -571,9 +575,12 @@ module dpd_engine #(
               end
             end
             F_WRITE1: begin
-              if (pass_issue) begin
+              if (pass_issue && table_valid[pass_antenna]) begin
                 fill_entry <= fill_entry + 7'd1;
-                fill_state <= table_valid[pass_antenna] ? F_READ0 : F_WRITE0;
+                fill_state <= F_READ0;
+              end else if (pass_issue) begin
+                fill_entry <= fill_entry + 7'd1;
+                fill_state <= F_WRITE0;
               end
             end
             default: begin
@@ -833,8 +840,8 @@ module dpd_engine #(
         eng_wdata[a] = pass_wdata_q;
       end else begin
         eng_req[a] = win_req_q && (win_antenna == 2'(a));
-        eng_we[a] = win_write;
-        eng_tap[a] = win_addr_q[7];
+        eng_we[a] = eng_req[a] && win_write;
+        eng_tap[a] = eng_req[a] && win_addr_q[7];
         eng_addr[a] = {~active_half[a], win_addr_q[6:0]};
         eng_wdata[a] = win_wdata_q;
       end

@@ -20,11 +20,13 @@ module dpd_engine_cordic (
   } phase_t;
 
   phase_t             phase;
-  logic [3:0]         count;
+  logic [9:0]         stage;
   logic signed [15:0] sample_i;
   logic signed [15:0] sample_q;
   logic signed [17:0] x;
   logic signed [17:0] y;
+  logic signed [17:0] x_step [10];
+  logic signed [17:0] y_step [10];
   logic signed [17:0] x_shifted;
   logic signed [17:0] y_shifted;
   logic [15:0]        radius;
@@ -36,17 +38,17 @@ module dpd_engine_cordic (
   always_ff @(posedge clk) begin
     if (rst) begin
       phase <= IDLE;
-      count <= 4'd0;
+      stage <= 10'd1;
       done <= 1'b0;
     end else if (start) begin
       phase <= ROTATE;
-      count <= 4'd0;
+      stage <= 10'd1;
       done <= 1'b0;
     end else begin
       case (phase)
         ROTATE: begin
-          count <= count + 4'd1;
-          if (count == 4'd9) begin
+          stage <= {stage[8:0], 1'b0};
+          if (stage[9]) begin
             phase <= ROUND;
           end
         end
@@ -82,8 +84,18 @@ module dpd_engine_cordic (
   assign sample_q = sample[15:0];
 
   // Rotate one step per cycle
-  assign x_shifted = x >>> count;
-  assign y_shifted = y >>> count;
+  // The step is held one-hot, so each shift is a single AND-OR level instead of a
+  // decoded shifter ahead of the adder.
+  always_comb begin
+    x_shifted = '0;
+    y_shifted = '0;
+    for (int i = 0; i < 10; i++) begin
+      x_step[i] = x >>> i;
+      y_step[i] = y >>> i;
+      x_shifted = x_shifted | ({18{stage[i]}} & x_step[i]);
+      y_shifted = y_shifted | ({18{stage[i]}} & y_step[i]);
+    end
+  end
 
   always_ff @(posedge bank_clk) begin
     if (start) begin

@@ -115,6 +115,7 @@ module dpd_regs #(
   logic        lost_to_reset;
   logic [31:0] register_rdata;
   logic [15:0] tap_rdata;
+  logic [15:0] tap_value [4][2][4];
 
   // Decode the address
   assign offset = {access_addr[11:2], 2'b00};
@@ -144,7 +145,8 @@ module dpd_regs #(
   assign start_request = access_write && sel_learn_control && access_wdata[31] && !pass_active;
   assign abort_request = access_write && sel_learn_control && access_wdata[30] && pass_active;
   assign swap_request = access_write && sel_table_control && (access_wdata[3:0] != 4'd0);
-  assign needs_engine = in_table | (in_capture && !access_write) | start_request | abort_request | swap_request;
+  assign needs_engine = in_table | (in_capture && !access_write) | start_request | abort_request |
+                        swap_request;
 
   always_comb begin
     command = OP_READ;
@@ -254,42 +256,33 @@ module dpd_regs #(
   end
 
   // Store the crosstalk taps
-  // Taps toward a missing neighbour have no flops and read 0.
+  // Taps toward a missing neighbour and taps beyond XTALK_TAPS have no flops and read 0.
   for (genvar a = 0; a < 4; a++) begin : g_antenna
     for (genvar s = 0; s < 2; s++) begin : g_side
-      for (genvar k = 0; k < XTALK_TAPS; k++) begin : g_tap
-        if ((a == 0 && s == 0) || (a == 3 && s == 1)) begin : g_none
-          assign xtalk_taps[a][s][k] = 16'd0;
+      for (genvar k = 0; k < 4; k++) begin : g_tap
+        if (k >= XTALK_TAPS || (a == 0 && s == 0) || (a == 3 && s == 1)) begin : g_none
+          assign tap_value[a][s][k] = 16'd0;
         end else begin : g_reg
           logic [15:0] value;
 
           always_ff @(posedge config_clk) begin
             if (rst) begin
               value <= 16'd0;
-            end else if (write_strobe && in_taps && access_addr[6:5] == a && access_addr[4] == s &&
-                         access_addr[3:2] == k) begin
+            end else if (write_strobe && in_taps && access_addr[6:2] == 5'(a * 8 + s * 4 + k)) begin
               value <= access_wdata[15:0];
             end
           end
 
-          assign xtalk_taps[a][s][k] = value;
+          assign tap_value[a][s][k] = value;
+        end
+        if (k < XTALK_TAPS) begin : g_output
+          assign xtalk_taps[a][s][k] = tap_value[a][s][k];
         end
       end
     end
   end
 
-  always_comb begin
-    tap_rdata = 16'd0;
-    for (int a = 0; a < 4; a++) begin
-      for (int s = 0; s < 2; s++) begin
-        for (int k = 0; k < XTALK_TAPS; k++) begin
-          if (access_addr[6:5] == 2'(a) && access_addr[4] == 1'(s) && access_addr[3:2] == 2'(k)) begin
-            tap_rdata = xtalk_taps[a][s][k];
-          end
-        end
-      end
-    end
-  end
+  assign tap_rdata = tap_value[access_addr[6:5]][access_addr[4]][access_addr[3:2]];
 
   // Track the learning pass
   assign start_accepted = engine_done && win_op == OP_START && !win_error;
@@ -320,6 +313,9 @@ module dpd_regs #(
           fail_bits[3:0] <= pass_fail_cause[3:0];
           fail_bits[5] <= pass_fail_cause[4];
         end
+      end else if (pass_busy && !core_rst) begin
+        // Adopt a pass that outlived rst_cfg_n, so that BUSY and the end are still seen
+        pass_active <= 1'b1;
       end
     end
   end
@@ -353,7 +349,8 @@ module dpd_regs #(
     if (rst) begin
       underflow_count <= 16'd0;
     end else if (write_strobe && sel_underflow_count) begin
-      underflow_count <= {14'd0, underflow_event[1] & underflow_event[0], underflow_event[1] ^ underflow_event[0]};
+      underflow_count <= {14'd0, underflow_event[1] & underflow_event[0],
+                          underflow_event[1] ^ underflow_event[0]};
     end else if (underflow_sum[16]) begin
       underflow_count <= 16'hFFFF;
     end else begin

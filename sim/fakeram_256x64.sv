@@ -9,14 +9,22 @@ module fakeram_256x64 (
   input  logic        ce_in
 );
 
-  logic [63:0] mem [256];
+  logic [63:0] memory [256];
 
+  // Write the addressed word
   always_ff @(posedge clk) begin
-    if (ce_in) begin
-      if (we_in) begin
-        mem[addr_in] <= wd_in;
-      end
-      rd_out <= mem[addr_in];
+    if (ce_in && we_in) begin
+      memory[addr_in] <= wd_in;
+    end
+  end
+
+  // Read the addressed word, hold while disabled
+  // The macro does not define rd_out after a write, so the model drives X there.
+  always_ff @(posedge clk) begin
+    if (ce_in && we_in) begin
+      rd_out <= 'x;
+    end else if (ce_in) begin
+      rd_out <= memory[addr_in];
     end
   end
 
