@@ -1277,6 +1277,26 @@ module engine_tb #(
     end
   endtask
 
+  // rst_cfg_n alone in mid-pass: the pass runs on and its end is still reported
+  task automatic test_cfg_reset_in_pass();
+    logic [31:0] status_before;
+    logic [31:0] learn_status;
+    begin_test("clk_cfg reset during a pass");
+    true_shift = 0;
+    axi_write(LOOP_GAIN, 32'h4D4F_F1A2, OKAY);
+    axi_read(TABLE_STATUS, status_before, OKAY);
+    start_pass(0, 12);
+    do begin
+      repeat (20) @(cfg_cb);
+      axi_read(LEARN_STATUS, learn_status, OKAY);
+    end while (learn_status[3:1] != 3'd3);
+    reset_cfg(23);
+    axi_read(LEARN_STATUS, learn_status, OKAY);
+    expect_equal("BUSY after clk_cfg reset", learn_status[0], 1);
+    wait_pass_end(learn_status, 4000);
+    check_pass(0, 12, 32'h4D4F_F1A2, status_before, 1'b0);
+  endtask
+
   task automatic test_failures();
     logic [31:0] status_before;
     logic [31:0] learn_status;
@@ -1436,6 +1456,7 @@ module engine_tb #(
       sample_pattern = 0;
       noise_amplitude = 1500;
 
+      test_cfg_reset_in_pass();
       test_failures();
     end
 
