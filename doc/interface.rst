@@ -255,7 +255,7 @@ The table gives the effect of each reset asserted alone.
      - Effect
    * - rst_core_n
      - 40 ns
-     - datapath flushed; cfr_ready 0; lane and observation FIFOs cleared; lanes send zero until they restart together; a learning pass ends as failed without a swap; table and capture windows answer SLVERR, including an access outstanding when the reset asserts
+     - datapath flushed; cfr_ready 0; lane and observation FIFOs cleared; lanes send zero until they restart together; a learning pass ends as failed without a swap; TABLE_VALID and ACTIVE_HALF return to 0, so every antenna runs at unity gain until its tables are swapped in again (the table memories keep their contents); table and capture windows answer SLVERR, including an access outstanding when the reset asserts
    * - rst_cfg_n
      - 40 ns
      - AXI ready and valid outputs 0; registers return to their reset values
