@@ -393,7 +393,7 @@ Errors
    * - Request
      - Response
      - Effect
-   * - write with axi_wstrb other than 4'b1111
+   * - write with axi_wstrb other than 4'b1111, at any address
      - SLVERR
      - none
    * - write to a read-only register or to the capture window
@@ -439,6 +439,16 @@ Requests that meet
      - rst_cfg_n drops the transfer, and a window write that has already reached the memory may or may not land; rst_core_n answers SLVERR to a window access in progress
    * - START while BUSY
      - ignored
+   * - START and ABORT in one write
+     - a START when no pass is busy, an ABORT when one is
+   * - START while clk_core is in reset
+     - the pass ends at once as failed with FAIL_CORE_RESET
+   * - TABLE_CONTROL.SWAP while clk_core is in reset
+     - OKAY, and nothing is swapped
+   * - rst_cfg_n during a learning pass
+     - the pass goes on in clk_core, and BUSY, STEP and its end are reported again once the registers are out of reset
+   * - window access to an antenna whose beats arrive in every cycle (possible only with broken instants)
+     - the access waits for a free cycle of that memory for as long as this lasts
 
 Learning pass
 -------------
