@@ -32,6 +32,7 @@ module dpd_cordic (
   logic [DEPTH-1:0][31:0]  sample;
   logic [5:0][17:0]        x;
   logic [5:0][17:0]        y;
+  logic [5:0]              negative;
   logic [15:0]             magnitude;
 
   // Carry each sample beside the rotation
@@ -50,7 +51,7 @@ module dpd_cordic (
     sample <= {sample[DEPTH-2:0], in_sample};
   end
 
-  // Edge 5: fold into the first quadrant
+  // Edge 5: fold into the first quadrant, where y is never negative
   dpd_cordic_prerotate u_prerotate (
     .clk    (clk),
     .sample (in_sample),
@@ -58,16 +59,20 @@ module dpd_cordic (
     .y_out  (y[0])
   );
 
+  assign negative[0] = 1'b0;
+
   // Edges 6 to 10: ten micro-rotations
   for (genvar stage = 0; stage < 5; stage++) begin : rotation
     dpd_cordic_stage #(
       .SHIFT (2 * stage)
     ) u_stage (
-      .clk   (clk),
-      .x_in  (x[stage]),
-      .y_in  (y[stage]),
-      .x_out (x[stage + 1]),
-      .y_out (y[stage + 1])
+      .clk          (clk),
+      .x_in         (x[stage]),
+      .y_in         (y[stage]),
+      .negative_in  (negative[stage]),
+      .x_out        (x[stage + 1]),
+      .y_out        (y[stage + 1]),
+      .negative_out (negative[stage + 1])
     );
   end
 

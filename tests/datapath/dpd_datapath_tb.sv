@@ -215,6 +215,10 @@ module dpd_datapath_tb #(
   int          drops = 0;
   int          error_pulses = 0;
   int          marks = 0;
+  int          canceller_saturations = 0;
+  int          output_saturations = 0;
+  int          index_seen [128];
+  logic [32:0] last_word [4];
   int          mark_kills = 0;
 
   // Engine agent
@@ -437,6 +441,9 @@ module dpd_datapath_tb #(
           end
           beat_y_i[number % HISTORY] = sat16((accumulate_i + 64) >>> 7);
           beat_y_q[number % HISTORY] = sat16((accumulate_q + 64) >>> 7);
+          if (beat_y_i[number % HISTORY] != (accumulate_i + 64) >>> 7 || beat_y_q[number % HISTORY] != (accumulate_q + 64) >>> 7) begin
+            canceller_saturations++;
+          end
         end
 
         // Kill every beat outside a whole instant
@@ -466,6 +473,10 @@ module dpd_datapath_tb #(
               + longint'(previous_i[antenna]) * lower16(gain1) + longint'(previous_q[antenna]) * upper16(gain1);
           out_i = sat16((z_i + 8192) >>> 14);
           out_q = sat16((z_q + 8192) >>> 14);
+          if (out_i != (z_i + 8192) >>> 14 || out_q != (z_q + 8192) >>> 14) begin
+            output_saturations++;
+          end
+          index_seen[index]++;
           beat_word[number % HISTORY] = {beat_marked[number % HISTORY], pack16(out_i, out_q)};
           previous_i[antenna] = beat_y_i[number % HISTORY];
           previous_q[antenna] = beat_y_q[number % HISTORY];
@@ -517,6 +528,9 @@ module dpd_datapath_tb #(
             if (lane_wr_data !== beat_word[number % HISTORY]) begin
               fail($sformatf("lane %0d wrote %09x, expected %09x", lane, lane_wr_data, beat_word[number % HISTORY]));
             end
+            if (latency > max_latency) begin
+              fail($sformatf("lane %0d written %0d cycles after acceptance, bound %0d", lane, latency, max_latency));
+            end
             if (latency < latency_min[lane]) begin
               latency_min[lane] = latency;
             end
@@ -524,6 +538,7 @@ module dpd_datapath_tb #(
               latency_max[lane] = latency;
             end
             writes[lane]++;
+            last_word[lane] = lane_wr_data;
           end
         end
         if (lane_head[lane] != lane_tail[lane]) begin
@@ -765,6 +780,7 @@ module dpd_datapath_tb #(
 
     for (int lane = 0; lane < 4; lane++) begin
       latency_min[lane] = 1000;
+      last_word[lane] = '0;
       latency_max[lane] = 0;
       writes[lane] = 0;
       lane_occupancy[lane] = 0;
@@ -777,6 +793,9 @@ module dpd_datapath_tb #(
     end
     for (int entry = 0; entry < HISTORY; entry++) begin
       accepted_at[entry] = -1;
+    end
+    for (int index = 0; index < 128; index++) begin
+      index_seen[index] = 0;
     end
     for (int antenna = 0; antenna < 4; antenna++) begin
       for (int side = 0; side < 2; side++) begin
@@ -810,11 +829,19 @@ module dpd_datapath_tb #(
     $display("bench: %s", phase);
     send_saturation_case();
     wait_idle();
+    $display("bench: antenna 1 at full scale against -32768 neighbours wrote I = %0d", upper16(last_word[1][31:0]));
+    if (last_word[1][31:16] != 16'h7fff) begin
+      fail("full-scale canceller case did not saturate to +32767");
+    end
     set_taps(1'b1);
     send_instants(100, 1'b1, 0);
     wait_idle();
     if (error_pulses != 0) begin
       fail($sformatf("%0d instant errors on whole instants", error_pulses));
+    end
+    $display("bench: %0d canceller outputs saturated", canceller_saturations);
+    if (canceller_saturations == 0) begin
+      fail("no canceller output saturated");
     end
 
     // Load tables through the engine port while traffic runs
@@ -857,6 +884,10 @@ module dpd_datapath_tb #(
     load_tables(1'b1);
     send_instants(200, 1'b1, 0);
     wait_idle();
+    $display("bench: %0d outputs saturated, %0d samples at index 127", output_saturations, index_seen[127]);
+    if (output_saturations == 0 || index_seen[127] == 0) begin
+      fail("the output or the index never saturated");
+    end
 
     // Broken instants
     phase = "broken instants";
@@ -928,7 +959,14 @@ module dpd_datapath_tb #(
     send_instants(20, 1'b0, 0);
     wait_idle();
 
-    // Report latency per antenna
+    // Report the index range and the latency per antenna
+    checked = 0;
+    for (int index = 0; index < 128; index++) begin
+      if (index_seen[index] != 0) begin
+        checked++;
+      end
+    end
+    $display("bench: %0d of 128 index values used", checked);
     for (int lane = 0; lane < 4; lane++) begin
       $display("bench: antenna %0d: %0d writes, latency %0d to %0d cycles", lane, writes[lane], latency_min[lane], latency_max[lane]);
       if (writes[lane] == 0) begin

@@ -5,26 +5,27 @@ set -uo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 work=$root/build/datapath/bench
+rtl=${RTL_DIR:-$root/rtl}
 simulators=${SIMULATORS:-"verilator iverilog"}
 tap_counts=${TAP_COUNTS:-"1 2 3"}
 plusargs=("$@")
 sources=(
-  $root/rtl/dpd_datapath.sv
-  $root/rtl/dpd_cfr_input.sv
-  $root/rtl/dpd_crossbar.sv
-  $root/rtl/dpd_canceller.sv
-  $root/rtl/dpd_partial_products.sv
-  $root/rtl/dpd_carry_save.sv
-  $root/rtl/dpd_cordic.sv
-  $root/rtl/dpd_cordic_prerotate.sv
-  $root/rtl/dpd_cordic_stage.sv
-  $root/rtl/dpd_cordic_round.sv
-  $root/rtl/dpd_cordic_gain.sv
-  $root/rtl/dpd_table_stage.sv
-  $root/rtl/dpd_table_pair.sv
-  $root/rtl/dpd_sram_256x32.sv
-  $root/rtl/dpd_gain_stage.sv
-  $root/rtl/dpd_output_stage.sv
+  $rtl/dpd_datapath.sv
+  $rtl/dpd_cfr_input.sv
+  $rtl/dpd_crossbar.sv
+  $rtl/dpd_canceller.sv
+  $rtl/dpd_partial_products.sv
+  $rtl/dpd_carry_save.sv
+  $rtl/dpd_cordic.sv
+  $rtl/dpd_cordic_prerotate.sv
+  $rtl/dpd_cordic_stage.sv
+  $rtl/dpd_cordic_round.sv
+  $rtl/dpd_cordic_gain.sv
+  $rtl/dpd_table_stage.sv
+  $rtl/dpd_table_pair.sv
+  $rtl/dpd_sram_256x32.sv
+  $rtl/dpd_gain_stage.sv
+  $rtl/dpd_output_stage.sv
   $root/sim/fakeram7_256x32.sv
   $root/tests/datapath/dpd_datapath_tb.sv
 )
@@ -92,6 +93,32 @@ for taps in $tap_counts; do
         ;;
     esac
   done
+done
+
+# Compare the CORDIC stages with the specification vector by vector
+stage_sources=($rtl/dpd_cordic_stage.sv $root/tests/datapath/cordic_stage_tb.sv)
+for simulator in $simulators; do
+  case $simulator in
+    verilator)
+      echo "build: verilator, CORDIC stages"
+      if verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module cordic_stage_tb \
+           -Mdir $work/verilator_stage -o bench "${stage_sources[@]}" > $work/verilator_stage.build.log 2>&1; then
+        run verilator_stage $work/verilator_stage/bench +vectors=1000000
+      else
+        echo "  FAIL: verilator build, see $work/verilator_stage.build.log"
+        failed=$((failed + 1))
+      fi
+      ;;
+    iverilog)
+      echo "build: iverilog, CORDIC stages"
+      if iverilog -g2012 -o $work/iverilog_stage.vvp -s cordic_stage_tb "${stage_sources[@]}" > $work/iverilog_stage.build.log 2>&1; then
+        run iverilog_stage vvp -n $work/iverilog_stage.vvp +vectors=50000
+      else
+        echo "  FAIL: iverilog build, see $work/iverilog_stage.build.log"
+        failed=$((failed + 1))
+      fi
+      ;;
+  esac
 done
 
 echo "$passed passed, $failed failed"
