@@ -384,11 +384,12 @@ module dpd_regs #(
       register_rdata[1:0] = learn_antenna;
       register_rdata[13:8] = mu_shift;
     end else if (sel_learn_status) begin
-      register_rdata[0] = pass_active;
+      // Show the end of a pass in the cycle it happens, so BUSY never reads 1 with STEP 0
+      register_rdata[0] = pass_active && !pass_end;
       register_rdata[3:1] = pass_step;
       register_rdata[5:4] = last_antenna;
-      register_rdata[7:6] = last_offset;
-      register_rdata[13:8] = fail_bits;
+      register_rdata[7:6] = pass_end ? pass_offset : last_offset;
+      register_rdata[13:8] = (pass_end && pass_failed) ? {pass_fail_cause[4], fail_bits[4], pass_fail_cause[3:0]} : fail_bits;
     end else if (sel_obs_delay) begin
       register_rdata[15:0] = obs_delay;
     end else if (sel_loop_gain) begin
