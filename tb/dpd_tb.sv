@@ -403,6 +403,18 @@ module dpd_tb;
     underflow_base = underflow_slots;
   endfunction
 
+  // Table state that rst_core_n returns to reset values
+  // Applied at the release, since every sample accepted before the reset has left the lanes by then.
+  // The table memories keep their contents, so only the half selection and the valid bits clear.
+  function automatic void core_table_reset();
+    for (int a = 0; a < ANTENNAS; a++) begin
+      active_half[a] = 0;
+      table_valid[a] = 0;
+      pending_flips[a] = 0;
+      force_cycle[a] = NEVER;
+    end
+  endfunction
+
   // Table model
   function automatic int final_half(int antenna);
     return active_half[antenna] ^ (pending_flips[antenna] & 1);
@@ -1239,6 +1251,7 @@ module dpd_tb;
 
   task automatic core_reset_release();
     rst_core_n = 1;
+    core_table_reset();
     epoch++;
     first_serial_after_reset = beat_log.size();
     flush_request = 1;
@@ -2432,7 +2445,6 @@ module dpd_tb;
     logic [31:0] value;
     logic [31:0] read_value;
     logic [1:0] response;
-    int active_before;
     startup();
     set_random_taps();
     load_random_tables(2);
@@ -2448,7 +2460,6 @@ module dpd_tb;
     clear_status();
     start_pass(1, 24);
     wait_step(2, 4000.0);
-    active_before = final_half(1);
     fork
       axi_read(table_address(2, 1, 9), read_value, response);
       core_reset_assert();
@@ -2463,7 +2474,7 @@ module dpd_tb;
     else if (response !== OKAY && response !== SLVERR)
       fail($sformatf("table read in the first cycle after rst_core_n answered %0d", response));
     expect_pass_failure(1, FAIL_CORE_RESET, "rst_core_n during a pass");
-    if (final_half(1) != active_before) fail("antenna 1 swapped after rst_core_n");
+    expect_register(REG_TABLE_STATUS, 32'h0, "TABLE_STATUS after rst_core_n");
     expect_first_instant("rst_core_n");
     axi_read(table_address(2, 0, 3), read_value, response);
     if (response !== OKAY) fail($sformatf("table read after rst_core_n answered %0d", response));
