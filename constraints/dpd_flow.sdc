@@ -1,0 +1,41 @@
+# Dianthus-DPD implementation constraints
+
+# Functional clocks, ports and crossings
+source $::env(DPD_ROOT)/constraints/dpd_func.sdc
+
+# Test controls
+# The flow times functional and shift paths in one session, so the test controls are left free here and
+# the scan chains get hold repair. Sign-off holds them per mode in the functional and shift constraints.
+unset_case_analysis [get_ports test_mode]
+unset_case_analysis [get_ports scan_en]
+
+# Scan clock
+create_clock -name scan_clk -period 10000 [get_ports scan_clk]
+set_clock_uncertainty -setup 300 [get_clocks scan_clk]
+set_clock_uncertainty -hold 8 [get_clocks scan_clk]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [get_clocks scan_clk]
+}
+
+# Scan ports on scan_clk as well
+# The flow gives them a fifth of the shift budget, because paths from them to the functional clocks also
+# meet the one-period bound below.
+set scan_outside [at_mean_arrival scan_clk]
+set_input_delay {*}$scan_outside -min 0 [get_ports scan_en]
+set_input_delay {*}$scan_outside -max 400 [get_ports scan_en]
+set_input_delay {*}$scan_outside -min 0 -add_delay [get_ports scan_in[*]]
+set_input_delay {*}$scan_outside -max 400 -add_delay [get_ports scan_in[*]]
+set_output_delay {*}$scan_outside -min 0 -add_delay [get_ports scan_out[*]]
+set_output_delay {*}$scan_outside -max 400 -add_delay [get_ports scan_out[*]]
+
+# Scan clock against the functional clocks
+# scan_clk and the functional clocks meet only at the clock muxes, which select one of them by test_mode.
+# Paths between them are bounded by one clk_core period and have no hold check.
+set_max_delay -ignore_clock_latency 892.857 -from [get_clocks scan_clk] -to [get_clocks {clk_core clk_cfg clk_tx clk_obs clk_lane*}]
+# No hold check from scan_clk to a functional clock, because the two never run together.
+set_false_path -hold -from [get_clocks scan_clk] -to [get_clocks {clk_core clk_cfg clk_tx clk_obs clk_lane*}]
+# Functional to scan_clk paths are bounded in the same way.
+set_max_delay -ignore_clock_latency 892.857 -from [get_clocks {clk_core clk_cfg clk_tx clk_obs}] -to [get_clocks scan_clk]
+# No hold check from a functional clock to scan_clk, because the two never run together.
+set_false_path -hold -from [get_clocks {clk_core clk_cfg clk_tx clk_obs}] -to [get_clocks scan_clk]

@@ -1,0 +1,62 @@
+# Dianthus-DPD flow settings
+
+export DPD_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+
+export PLATFORM = asap7
+export DESIGN_NAME = dpd
+export DESIGN_NICKNAME = dpd
+
+# Run settings
+export OR_SEED = 1
+
+# Synthesis
+export VERILOG_FILES = $(sort $(wildcard $(DPD_ROOT)/rtl/*.sv))
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE = $(DPD_ROOT)/constraints/dpd_flow.sdc
+export ABC_CLOCK_PERIOD_IN_PS = 892
+
+# The slow corner sets the mapping. Without the stock adder map and with LVT first, the datapath maps for
+# delay, and LVT also gives the flops and clock buffers. SLVT comes last and is used only by repair.
+export CORNER = WC
+export ASAP7_USE_VT = LVT RVT SLVT
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+
+# SRAM macros
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_256x32.lef \
+                         $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+
+# Timing corners for every stage after synthesis
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# Floorplan
+# flow/floorplan.py sizes the outline after synthesis and writes DIE_AREA and CORE_AREA here.
+-include $(WORK_HOME)/floorplan.mk
+export FLOORPLAN_PARAMETERS = $(WORK_HOME)/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(DPD_ROOT)/flow/scan_swap.tcl
+export SYNC_FIRST_STAGE = *.stage1*
+export IO_CONSTRAINTS = $(DPD_ROOT)/flow/pins.tcl
+export MACRO_PLACEMENT_TCL = $(DPD_ROOT)/flow/macros.tcl
+export POST_MACRO_PLACE_TCL = $(DPD_ROOT)/flow/fences.tcl
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export PDN_TCL = $(DPD_ROOT)/flow/pdn.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# Placement
+export PLACE_DENSITY = 0.60
+export POST_GLOBAL_PLACE_TCL = $(DPD_ROOT)/flow/scan_stitch.tcl
+
+# Clock tree
+# Port budgets follow the built tree, so the constraints are read again after it and timing is repaired
+# in the hook rather than by the stock step.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(DPD_ROOT)/flow/cts_repair.tcl
+export FLOW_SDC = $(DPD_ROOT)/constraints/dpd_flow.sdc
+export HOLD_SLACK_MARGIN = 15
+export SETUP_SLACK_MARGIN = 0

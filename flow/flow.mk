@@ -1,0 +1,68 @@
+# Implementation flow through placement
+
+FLOW_WORK := $(abspath $(BUILD)/flow)
+FLOW_RESULTS := $(FLOW_WORK)/results/asap7/dpd/base
+FLOW_LOGS := $(FLOW_WORK)/logs/asap7/dpd/base
+NUM_CORES ?= 4
+PLACED_ODB ?= $(FLOW_RESULTS)/3_3_place_gp.odb
+
+# The platform sets DONT_USE_CELLS with '=', so the list goes on the command line. DFFHQx4 and DFFLQx4 have
+# no scan twin, and SDF* and ICG* enter only by the scan script and the clock-gate wrapper.
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
+
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/config.mk) \
+       WORK_HOME=$(FLOW_WORK) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(FLOW_DONT_USE)'
+OPENROAD_CHECK = openroad -no_init -no_splash -exit -threads $(NUM_CORES)
+
+ASAP7_LEF := $(FLOW_HOME)/platforms/asap7/lef
+CELL_LEFS := $(ASAP7_LEF)/asap7sc7p5t_28_L_1x_220121a.lef $(ASAP7_LEF)/asap7sc7p5t_28_R_1x_220121a.lef \
+             $(ASAP7_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef
+MACRO_LEFS := $(ASAP7_LEF)/fakeram7_256x32.lef $(ASAP7_LEF)/fakeram_256x64.lef
+CONSTRAINTS := constraints/dpd_flow.sdc constraints/dpd_func.sdc
+
+.PHONY: synth floorplan place ci-flow check-flow check-floorplan flow-clean
+
+synth: $(FLOW_RESULTS)/1_synth.odb
+floorplan: $(FLOW_RESULTS)/2_floorplan.odb
+place: $(FLOW_RESULTS)/3_place.odb
+
+# Synthesis
+# The stock synth target also reruns Yosys when the constraints change, so the steps are called directly.
+$(FLOW_RESULTS)/1_synth.odb: $(wildcard rtl/*.sv) flow/config.mk
+	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
+
+# Floorplan parameters
+$(FLOW_WORK)/floorplan.mk: $(FLOW_RESULTS)/1_synth.odb flow/floorplan.py
+	$(PYTHON) flow/floorplan.py --netlist $(FLOW_RESULTS)/1_2_yosys.v --lef $(CELL_LEFS) $(MACRO_LEFS) \
+	  --make $@ --tcl $(FLOW_WORK)/floorplan.tcl
+
+# Floorplan, scan flops, pins, macros, fences, taps and grid
+$(FLOW_RESULTS)/2_1_floorplan.odb: $(FLOW_WORK)/floorplan.mk flow/scan_swap.tcl flow/pins.tcl $(CONSTRAINTS)
+	cp constraints/dpd_flow.sdc $(FLOW_RESULTS)/1_synth.sdc
+	$(ORFS) do-2_1_floorplan
+$(FLOW_RESULTS)/2_2_floorplan_macro.odb: $(FLOW_RESULTS)/2_1_floorplan.odb flow/macros.tcl flow/fences.tcl
+	$(ORFS) do-2_2_floorplan_macro
+$(FLOW_RESULTS)/2_3_floorplan_tapcell.odb: $(FLOW_RESULTS)/2_2_floorplan_macro.odb
+	$(ORFS) do-2_3_floorplan_tapcell
+$(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/2_3_floorplan_tapcell.odb flow/pdn.tcl
+	$(ORFS) do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
+
+# Global placement with scan stitching, then repair and legalization
+$(FLOW_RESULTS)/3_3_place_gp.odb: $(FLOW_RESULTS)/2_floorplan.odb flow/scan_stitch.tcl
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+$(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/3_3_place_gp.odb
+	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+# Checks on the globally placed design
+check-flow: $(FLOW_RESULTS)/3_3_place_gp.odb
+	$(OPENROAD_CHECK) -log $(FLOW_LOGS)/check_placed.log flow/check_placed.tcl
+
+ci-flow: check-flow
+
+check-floorplan:
+	$(OPENROAD_CHECK) -python scripts/check_floorplan.py --config flow/config.mk \
+	  --floorplan $(FLOW_RESULTS)/2_floorplan.odb --placed $(PLACED_ODB)
+
+flow-clean:
+	rm -rf $(FLOW_WORK)/results $(FLOW_WORK)/logs $(FLOW_WORK)/reports $(FLOW_WORK)/objects \
+	  $(FLOW_WORK)/floorplan.mk $(FLOW_WORK)/floorplan.tcl
