@@ -48,8 +48,34 @@ saturation to 16 bits follow, and the result is written into the antenna's lane
 FIFO.
 
 XTALK_TAPS sets the number of canceller taps on each side and can be 1, 2 or
-3. The default is 2. It moves the size of the block more than any other
-parameter, while the throughput stays the same for every value.
+3. It moves the size of the block more than any other parameter, while the
+throughput and the latency stay the same for every value. The default is 1,
+because that value comes nearest the planned size of about 52,000 cells in
+trial synthesis of the whole block (ORFS synthesis at the slow corner, before
+scan, placement and repair):
+
+.. list-table::
+   :header-rows: 1
+
+   * - XTALK_TAPS
+     - Cells
+     - Cells without buffers
+     - Cell area (µm²)
+   * - 1
+     - 54,247
+     - 49,368
+     - 11,000
+   * - 2
+     - 60,675
+     - 55,051
+     - 11,900
+   * - 3
+     - 68,211
+     - 61,712
+     - 12,800
+
+Each further tap on both sides of every antenna adds four complex 16x8
+multiplies to the canceller, about 6,500 cells with their pipeline registers.
 
 Clocks
 ------

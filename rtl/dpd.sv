@@ -1,7 +1,7 @@
 // Dianthus-DPD top level
 
 module dpd #(
-  parameter int XTALK_TAPS = 2
+  parameter int XTALK_TAPS = 1
 ) (
   input  logic        clk_core,
   input  logic        clk_cfg,
