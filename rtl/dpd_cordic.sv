@@ -25,6 +25,19 @@ module dpd_cordic (
   localparam int DEPTH = 7;
   localparam int LOOKAHEAD = 4;
 
+  // Width of y in each rotation stage
+  // These cover every y that a pre-rotated sample reaches, as the exhaustive
+  // run of tests/datapath/cordic_bounds.c shows, so they are exact.
+  function automatic int y_width(input int stage);
+    case (stage)
+      0: return 17;
+      1: return 16;
+      2: return 14;
+      3: return 13;
+      default: return 11;
+    endcase
+  endfunction
+
   logic [DEPTH-1:0]        valid;
   logic [DEPTH-1:0][1:0]   antenna;
   logic [DEPTH-1:0]        kill;
@@ -64,7 +77,8 @@ module dpd_cordic (
   // Edges 6 to 10: ten micro-rotations
   for (genvar stage = 0; stage < 5; stage++) begin : rotation
     dpd_cordic_stage #(
-      .SHIFT (2 * stage)
+      .SHIFT   (2 * stage),
+      .Y_WIDTH (y_width(stage))
     ) u_stage (
       .clk          (clk),
       .x_in         (x[stage]),

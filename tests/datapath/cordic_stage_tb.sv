@@ -22,10 +22,21 @@ module cordic_stage_tb;
 
   always #HALF_PERIOD clk = ~clk;
 
-  // Stages with the shifts of the pipeline
+  // Stages with the shifts and widths of the pipeline
+  function automatic int y_width(input int stage);
+    case (stage)
+      0: return 17;
+      1: return 16;
+      2: return 14;
+      3: return 13;
+      default: return 11;
+    endcase
+  endfunction
+
   for (genvar stage = 0; stage < 5; stage++) begin : stages
     dpd_cordic_stage #(
-      .SHIFT (2 * stage)
+      .SHIFT   (2 * stage),
+      .Y_WIDTH (y_width(stage))
     ) dut (
       .clk   (clk),
       .x_in         (x_in[stage]),
@@ -68,21 +79,20 @@ module cordic_stage_tb;
     return {fits, x, y};
   endfunction
 
-  // Draw x and y over the range the pipeline can reach
-  function automatic int draw(input int low, input int high);
-    int span;
-    span = high - low + 1;
+  // Draw a pre-rotated pair, often at an edge of the range
+  function automatic int draw_magnitude();
     case (random32() % 8)
-      0: return low;
-      1: return high;
-      2: return 0;
-      3: return low + int'(random32() % 16);
-      default: return low + int'(random32() % span);
+      0: return 32768;
+      1: return 0;
+      2: return 32768 - int'(random32() % 64);
+      3: return int'(random32() % 64);
+      default: return int'(random32() % 32769);
     endcase
   endfunction
 
   int x;
   int y;
+  bit fits;
 
   initial begin
     if ($value$plusargs("vectors=%d", vectors)) begin
@@ -103,8 +113,11 @@ module cordic_stage_tb;
             end
           end
         end
-        x = draw(0, 90000);
-        y = draw(-90000, 90000);
+        x = draw_magnitude();
+        y = draw_magnitude();
+        for (int earlier = 0; earlier < stage; earlier++) begin
+          {fits, x, y} = rotate(2 * earlier, x, y);
+        end
         x_in[stage] = 18'(x);
         y_in[stage] = 18'(y);
         {expected_valid[stage], expected_x[stage], expected_y[stage]} = rotate(2 * stage, x, y);

@@ -940,7 +940,20 @@ module dpd_datapath_tb #(
     send_instants(200, 1'b0, 0);
     wait_idle();
     repeat (100) @(negedge clk);
+
+    // Stop the lanes, so the FIFOs fill up to the credit limit
+    drain_period = 1 << 30;
+    send_instants(30, 1'b0, 0);
+    repeat (200) @(negedge clk);
+    $display("bench: stopped lanes hold %0d %0d %0d %0d samples with %0d beats waiting", lane_occupancy[0],
+             lane_occupancy[1], lane_occupancy[2], lane_occupancy[3], send_valid.size());
+    for (int lane = 0; lane < 4; lane++) begin
+      if (lane_occupancy[lane] < FIFO_DEPTH - 1) begin
+        fail($sformatf("lane %0d stopped at %0d samples, credit too cautious", lane, lane_occupancy[lane]));
+      end
+    end
     drain_period = 1;
+    wait_idle();
 
     // tx reset in mid-traffic
     phase = "tx reset";

@@ -43,8 +43,8 @@ run() {
     failed=$((failed + 1))
     return
   fi
-  grep "^bench:" $log | sed 's/^/  /'
-  if [ "$(grep "^BENCH" $log | tail -n 1)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL\|^ERROR\|%Error" $log; then
+  grep "^bench:\|^bounds:" $log | sed 's/^/  /'
+  if [ "$(grep "^BENCH\|^PASS\|^FAIL" $log | tail -n 1 | sed 's/^BENCH //')" = "PASS" ] && ! grep -q "BENCH FAIL\|^ERROR\|%Error\|^FAIL" $log; then
     echo "  pass"
     passed=$((passed + 1))
   else
@@ -120,6 +120,19 @@ for simulator in $simulators; do
       ;;
   esac
 done
+
+# Check the CORDIC y widths against every reachable value
+echo "build: CORDIC range check"
+widths=$(sed -n '/function automatic int y_width/,/endfunction/p' $rtl/dpd_cordic.sv | grep -o 'return [0-9]*' | awk '{print $2}')
+if [ $(echo $widths | wc -w) -ne 5 ]; then
+  echo "  FAIL: five y widths not found in $rtl/dpd_cordic.sv"
+  failed=$((failed + 1))
+elif gcc -O2 -fopenmp -o $work/cordic_bounds $root/tests/datapath/cordic_bounds.c > $work/cordic_bounds.build.log 2>&1; then
+  run cordic_bounds env OMP_NUM_THREADS=4 $work/cordic_bounds $widths
+else
+  echo "  FAIL: gcc build, see $work/cordic_bounds.build.log"
+  failed=$((failed + 1))
+fi
 
 echo "$passed passed, $failed failed"
 if [ $failed -ne 0 ] || [ $passed -eq 0 ]; then
