@@ -862,6 +862,14 @@ module dpd_datapath_tb #(
     send_instants(100, 1'b1, 0);
     wait_idle();
 
+    // Keep unity gain on antennas whose tables are not valid
+    phase = "table valid";
+    $display("bench: %s", phase);
+    table_valid = 4'b1010;
+    send_instants(100, 1'b0, 0);
+    wait_idle();
+    table_valid = 4'hf;
+
     // Share the table ports with engine traffic at full rate
     phase = "port sharing";
     $display("bench: %s", phase);
@@ -907,13 +915,13 @@ module dpd_datapath_tb #(
     // Capture marker
     phase = "marker";
     $display("bench: %s", phase);
-    send_instants(10, 1'b0, 0);
+    send_instants(20, 1'b0, 0);
     mark_antenna = 2'd2;
     mark_arm = 1'b1;
     while (!mark_done) begin
       @(negedge clk);
     end
-    @(negedge clk);
+    repeat (20) @(negedge clk);
     mark_arm = 1'b0;
     wait_idle();
     mark_antenna = 2'd1;
@@ -971,6 +979,21 @@ module dpd_datapath_tb #(
     end
     send_instants(20, 1'b0, 0);
     wait_idle();
+
+    // Drop every sample in flight after a short tx reset
+    // A pulse shorter than the pipeline shows that the flush lasts until the
+    // datapath is empty, not just as long as the reset.
+    checked = drops;
+    send_instants(40, 1'b0, 0);
+    repeat (30) @(negedge clk);
+    tx_rst = 1'b1;
+    repeat (3) @(negedge clk);
+    tx_rst = 1'b0;
+    wait_idle();
+    $display("bench: %0d samples dropped at a 3-cycle tx reset", drops - checked);
+    if (drops - checked < 16) begin
+      fail("a short tx reset dropped fewer samples than were in flight");
+    end
 
     // Report the index range and the latency per antenna
     checked = 0;
