@@ -22,16 +22,23 @@ module dpd_crossbar #(
 );
 
   logic [3:0][XTALK_TAPS-1:0][31:0] history;
+  logic [3:0][XTALK_TAPS-1:0][31:0] shifted;
   logic [3:0][XTALK_TAPS-1:0][31:0] settled;
   logic [3:0]                       own_select;
 
   // Shift each antenna's history
   for (genvar antenna = 0; antenna < 4; antenna++) begin : shift
+    if (XTALK_TAPS == 1) begin : single
+      assign shifted[antenna] = beat_data;
+    end else begin : several
+      assign shifted[antenna] = {history[antenna][XTALK_TAPS-2:0], beat_data};
+    end
+
     always_ff @(posedge clk) begin
       if (rst) begin
         history[antenna] <= '0;
       end else if (beat_select[antenna]) begin
-        history[antenna] <= {history[antenna], beat_data};
+        history[antenna] <= shifted[antenna];
       end
     end
   end
@@ -58,7 +65,7 @@ module dpd_crossbar #(
   // The neighbours of the held beat are the histories as they stand after
   // the next cycle's beat, which is still in the input register.
   for (genvar antenna = 0; antenna < 4; antenna++) begin : settle
-    assign settled[antenna] = beat_select[antenna] ? {history[antenna], beat_data} : history[antenna];
+    assign settled[antenna] = beat_select[antenna] ? shifted[antenna] : history[antenna];
   end
 
   // Select the lower neighbour
