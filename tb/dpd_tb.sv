@@ -7,7 +7,7 @@ module dpd_tb;
   import dpd_tb_pkg::*;
 
   // The block's default; the model and the tap checks follow it
-  localparam int XTALK_TAPS = 2;
+  localparam int XTALK_TAPS = 1;
 
   // The observation loop copies the observed lane OBS_PATH samples late. OBS_DELAY is
   // set one lower because the launch event itself arrives about one sample late.
@@ -1101,18 +1101,23 @@ module dpd_tb;
   endtask
 
   // Configuration with the model kept in step
+  function automatic bit tap_exists(int antenna, int side, int k);
+    return k < XTALK_TAPS && antenna - 1 + 2 * side >= 0 && antenna - 1 + 2 * side < ANTENNAS;
+  endfunction
+
   task automatic set_tap(int antenna, int side, int k, logic [15:0] value);
     reg_write(tap_address(antenna, side, k), {16'h0, value});
-    if (k < XTALK_TAPS && antenna - 1 + 2 * side >= 0 && antenna - 1 + 2 * side < ANTENNAS)
-      tap_word[antenna][side][k] = value;
+    if (tap_exists(antenna, side, k)) tap_word[antenna][side][k] = value;
   endtask
 
+  // Write full-range values to the taps that do not exist as well, so that a datapath that
+  // uses one of them shows on the lanes.
   task automatic set_random_taps();
     for (int a = 0; a < ANTENNAS; a++)
       for (int side = 0; side < 2; side++)
-        for (int k = 0; k < XTALK_TAPS; k++)
-          if (a - 1 + 2 * side >= 0 && a - 1 + 2 * side < ANTENNAS)
-            set_tap(a, side, k, {8'(random_range(-12, 12)), 8'(random_range(-12, 12))});
+        for (int k = 0; k < 4; k++)
+          if (tap_exists(a, side, k)) set_tap(a, side, k, {8'(random_range(-12, 12)), 8'(random_range(-12, 12))});
+          else set_tap(a, side, k, 16'(random_word()));
   endtask
 
   task automatic set_bypass(bit bypass);
@@ -1395,6 +1400,8 @@ module dpd_tb;
         swap_tables(data[3:0]);
       end else if (address >= REG_XTALK_TAP && address < REG_XTALK_TAP + 16'h80) begin
         offset = int'(address) - int'(REG_XTALK_TAP);
+        if (!tap_exists(offset / 32, (offset / 16) % 2, (offset / 4) % 4))
+          fail($sformatf("case %s writes tap address 0x%04h, which XTALK_TAPS = %0d does not have", name, address, XTALK_TAPS));
         set_tap(offset / 32, (offset / 16) % 2, (offset / 4) % 4, data[15:0]);
       end else if (address >= TABLE_WINDOW && address < REFERENCE_WINDOW) begin
         offset = int'(address) - int'(TABLE_WINDOW);
@@ -1473,7 +1480,10 @@ module dpd_tb;
         for (int a = 0; a < ANTENNAS; a++) if (writes[n][a]) commit_flips(a, 1);
       end else if (offset >= int'(REG_XTALK_TAP) && offset < int'(REG_XTALK_TAP) + 128) begin
         offset -= int'(REG_XTALK_TAP);
-        if ((offset / 4) % 4 < XTALK_TAPS) tap_word[offset / 32][(offset / 16) % 2][(offset / 4) % 4] = writes[n][15:0];
+        if (tap_exists(offset / 32, (offset / 16) % 2, (offset / 4) % 4))
+          tap_word[offset / 32][(offset / 16) % 2][(offset / 4) % 4] = writes[n][15:0];
+        else
+          fail($sformatf("case %s writes tap address 0x%04h, which XTALK_TAPS = %0d does not have", name, writes[n][47:32], XTALK_TAPS));
       end else if (offset >= int'(TABLE_WINDOW) && offset < int'(REFERENCE_WINDOW)) begin
         offset -= int'(TABLE_WINDOW);
         shadow_write(offset / 1024, (offset / 512) % 2, (offset / 4) % 128, writes[n][31:0]);
@@ -2003,7 +2013,7 @@ module dpd_tb;
     for (int a = 0; a < ANTENNAS; a++)
       for (int side = 0; side < 2; side++)
         for (int k = 0; k < 4; k++) begin
-          if (k < XTALK_TAPS && a - 1 + 2 * side >= 0 && a - 1 + 2 * side < ANTENNAS) begin
+          if (tap_exists(a, side, k)) begin
             expect_register(tap_address(a, side, k), 32'(16'hA5C3 ^ 16'(a * 64 + side * 16 + k)), "XTALK_TAP");
             existing++;
           end else begin
@@ -2011,6 +2021,7 @@ module dpd_tb;
           end
           reg_write(tap_address(a, side, k), 32'h0);
         end
+    note($sformatf("%0d of 32 tap addresses hold a tap at XTALK_TAPS = %0d", existing, XTALK_TAPS));
 
     note("read-only registers, strobes and unmapped addresses");
     expect_response(1, REG_ID, 32'h0, 4'hF, SLVERR, "RO register");
@@ -2428,7 +2439,7 @@ module dpd_tb;
     expect_register(REG_UNDERFLOW_COUNT, 32'h0, {what, ": UNDERFLOW_COUNT"});
     for (int a = 0; a < ANTENNAS; a++)
       for (int side = 0; side < 2; side++)
-        for (int k = 0; k < XTALK_TAPS; k++) expect_register(tap_address(a, side, k), 32'h0, {what, ": XTALK_TAP"});
+        for (int k = 0; k < 4; k++) expect_register(tap_address(a, side, k), 32'h0, {what, ": XTALK_TAP"});
   endtask
 
   // The first beat offered after a reset must reach the lanes
