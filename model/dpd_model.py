@@ -109,7 +109,7 @@ def unity_tables():
 
 @dataclass
 class Config:
-    xtalk_taps: int = 2
+    xtalk_taps: int = 1
     bypass: bool = True
     loop_gain: tuple = (UNITY, 0)
     taps: list = field(default_factory=list)
@@ -400,7 +400,7 @@ def main(argv=None):
     stream_command = commands.add_parser("stream", help="lane outputs of a case's writes and beats")
     stream_command.add_argument("writes")
     stream_command.add_argument("beats")
-    stream_command.add_argument("--xtalk-taps", type=int, default=2)
+    stream_command.add_argument("--xtalk-taps", type=int, default=1)
 
     args = parser.parse_args(argv)
     if args.command == "index":
