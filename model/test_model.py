@@ -85,7 +85,8 @@ def test_broken_instants_are_discarded(wrong):
 
 @with_wrong_input
 def test_discarded_beats_update_histories(wrong):
-    config = model.Config()
+    # Two taps, so the discarded sample is read as an older neighbour value
+    config = model.Config(xtalk_taps=2)
     config.set_tap(1, 0, 1, (64, 0))
     stale = (-4000, 600)
     fresh = (2000, 2000)
