@@ -48,7 +48,8 @@ def test_canceller_full_scale_saturates(wrong):
 
 @with_wrong_input
 def test_canceller_uses_older_history(wrong):
-    config = model.Config()
+    # Two taps, since tap 1 is the older neighbour sample
+    config = model.Config(xtalk_taps=2)
     config.set_tap(0, 1, 1, (-64, 32))
     earlier = (7, 7) if wrong else (1000, -2000)
     stream = instant([(0, 0), earlier, (0, 0), (0, 0)])
