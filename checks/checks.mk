@@ -1,11 +1,34 @@
 # Project checks outside sign-off
 
 CHECKS_RESULTS ?= build/flow/results/asap7/dpd/base
-CHECKS_BUILD ?= build/checks
+CHECKS_SPEF ?= build/signoff/dpd/parasitics
+CHECKS_PYTHON ?= $(or $(PYTHON),python3)
 
-.PHONY: check-fourstate
+.PHONY: check-fourstate check-slvt check-utilization check-clocks check-lanes
 
 # Four-state reset simulation of the RTL
 FOURSTATE_ARGS ?=
 check-fourstate:
 	bash tests/fourstate/run.sh $(FOURSTATE_ARGS)
+
+# SLVT share of cells, from a database or a flat netlist
+SLVT_INPUT ?= $(CHECKS_RESULTS)/6_final.odb
+check-slvt:
+	bash scripts/checks/run_openroad.sh check-slvt -python scripts/checks/slvt.py $(SLVT_INPUT)
+
+# Outline and starting utilization
+UTILIZATION_ODB ?= $(CHECKS_RESULTS)/2_floorplan.odb
+check-utilization:
+	bash scripts/checks/run_openroad.sh check-utilization -python scripts/checks/utilization.py $(UTILIZATION_ODB)
+
+# Clock skew and insertion delay at each corner
+CLOCKS_ODB ?= $(CHECKS_RESULTS)/6_final.odb
+check-clocks:
+	$(CHECKS_PYTHON) scripts/checks/clocks.py $(CLOCKS_ODB) --spef-dir $(CHECKS_SPEF) --work build/checks/clocks
+
+# Data-to-clock offsets of each DAC lane at the pins
+LANES_ODB ?= $(CHECKS_RESULTS)/6_final.odb
+LANES_TABLE ?= build/checks/lane_offsets.rst
+check-lanes:
+	$(CHECKS_PYTHON) scripts/checks/lanes.py $(LANES_ODB) --spef-dir $(CHECKS_SPEF) --work build/checks/lanes \
+	  --table $(LANES_TABLE)
