@@ -88,6 +88,10 @@ module fourstate_tb;
       $display("FOURSTATE FAIL");
       $finish;
     end
+    if (unknown_input == "cfr_valid") begin
+      $display("fourstate: negative control, cfr_valid held at X");
+      force cfr_valid = 1'bx;
+    end
   end
 
   // Run every clock at its period
@@ -286,13 +290,6 @@ module fourstate_tb;
     end else begin
       cfr_valid <= 1'b0;
       cfr_antenna <= 2'd0;
-    end
-  end
-
-  initial begin
-    if (unknown_input == "cfr_valid") begin
-      $display("fourstate: negative control, cfr_valid held at X");
-      force cfr_valid = 1'bx;
     end
   end
 
