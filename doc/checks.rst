@@ -1,0 +1,125 @@
+Project checks
+==============
+
+Sign-off (``signoff run``) judges function, timing, layout and power. A few
+targets of the specification lie outside it, and the project measures them
+with its own checks. You run each one with make from the repository root.
+Every check prints its progress, ends with ``check-NAME: PASS`` or
+``check-NAME: FAIL`` and exits non-zero on failure. A check that can't run,
+because a tool, file or report line is missing or a session crashes or times
+out, fails.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Measures
+     - Limit
+     - Default input
+   * - check-fourstate
+     - control outputs after each reset in a four-state RTL simulation
+     - never X or Z once the reset has acted
+     - the RTL in ``design.json``
+   * - check-slvt
+     - SLVT share of the logic cells
+     - at most 35%
+     - ``6_final.odb``
+   * - check-utilization
+     - starting utilization and outline
+     - 53% ± 1.5 points, width over height 2:1 within 2%
+     - ``2_floorplan.odb``
+   * - check-clocks
+     - clk_core skew, and insertion delay of clk_core, clk_tx and clk_obs, at the slow and fast corners
+     - skew 80 ps, insertion 350 ps
+     - ``6_final.odb``
+   * - check-lanes
+     - worst data-to-clock offset of each DAC lane at the pins, per corner and clock edge
+     - ±120 ps
+     - ``6_final.odb``
+
+The databases are the flow's stage results in
+``build/flow/results/asap7/dpd/base``. You can point a check at another stage
+with its make variable, for example::
+
+    make check-clocks CLOCKS_ODB=build/flow/results/asap7/dpd/base/4_cts.odb
+    make check-slvt SLVT_INPUT=build/flow/results/asap7/dpd/base/1_2_yosys.v
+
+The scripts, their variables and the bad inputs on which each was seen to fail
+are listed in ``scripts/checks/README.rst`` and ``tests/fourstate/README.rst``.
+
+Four-state simulation
+---------------------
+
+check-fourstate simulates the whole block in Icarus Verilog from a start in
+which every register and SRAM word is X. Every clock runs at its period, every
+input is driven, and each reset is held for exactly its minimum length from
+"Dianthus-DPD interface", section "Resets", first together at power-up, then
+each alone in traffic and then all together again. cfr_ready and the AXI
+handshake outputs must be known from the second clock edge after their reset
+asserts, axi_bresp, axi_rresp and irq from the release of rst_cfg_n, and the
+lane clocks and data from the lanes' zero state (clk_tx edge a+3). The kit's
+own Verilog models are used for the cells that the RTL instantiates.
+
+SLVT share
+----------
+
+check-slvt counts cells by the suffix of their master name (``_L``, ``_R``,
+``_SL``, ``_SRAM``). Taps, fillers and decaps carry no logic and are left out,
+as are the SRAMs. A cell without a known suffix fails the check, so that no
+cell is silently left out of the count.
+
+Outline and utilization
+-----------------------
+
+check-utilization reads the floorplan database. The utilization is the area of
+every standard cell, taps included, plus the SRAMs, over the core area. The
+figure without taps is printed beside it. The long edge of the die must be the
+south edge.
+
+Clock trees
+-----------
+
+check-clocks runs one openroad session per corner, as sign-off does, with the
+functional SDC and propagated clocks. It reads the arrival at the clock pin of
+every register of each clock, and at the SRAM clock pins for clk_core, from
+the clock port. A falling-edge register is measured on the falling edge. For
+each clock and corner it prints the number of sinks and the minimum, mean and
+maximum late arrival. The skew is the spread of the late arrivals, and the
+insertion delay is the largest late arrival. clk_cfg is printed for
+comparison with clk_core and is not judged. The check fails on a database
+without a built tree, which it recognizes by more than 100 sinks on one clock
+net, and when a clock has no sink or a register has no functional clock.
+
+Lane offsets
+------------
+
+check-lanes reads, for each lane, the arrivals at dacN_clk and at the eight
+dacN_data pins, separately for the rising and the falling clk_tx edge. An
+offset is a data bit's arrival minus the lane clock's arrival, late against
+late and early against early, over both transitions of the bit. The table of
+the worst offset per lane, corner and edge is printed and written to
+``build/checks/lane_offsets.rst``. The output delays in the functional SDC
+check the same ±120 ps window in sign-off with on-chip variation, so the table
+is the figure for the hand-off and sign-off stays the judge of the window.
+
+Parasitics
+----------
+
+On a routed database the two timing checks read the SPEF that sign-off
+extracted (``build/signoff/dpd/parasitics``) when it is newer than the
+database, and otherwise extract the database themselves with the platform's
+RCX rules. Before routing they use the platform's placement estimate, and
+every figure is then marked ESTIMATE. The SRAM views are typical only, so
+every arrival at an SRAM clock pin and every figure that rests on them is an
+estimate.
+
+Limits
+------
+
+The four-state simulation is RTL with zero-delay models. It says nothing about
+glitches, metastability or the netlist, and scan mode is not simulated. The
+clock check takes a tree with more than 100 sinks on one net as not built, so
+a tree whose leaves are that large would be refused. Neither timing check
+looks at the shift mode. Until a routed database exists, the clock and lane
+figures are placement estimates, and the parts of the two checks that read
+the sign-off SPEF or extract a routed database have not been run.
