@@ -6,9 +6,10 @@ PYTHON ?= python3
 SIGNOFF_CONFIG := signoff/dpd.toml
 
 
-.PHONY: test model-test unit-test bench-signoff early check-floorplan signoff
+.PHONY: test model-test unit-test bench-signoff early signoff
 
 -include flow/flow.mk
+include checks/checks.mk
 
 # Reference model
 model-test:
@@ -22,7 +23,7 @@ unit-test:
 
 # Sign-off groups that need only the sources
 bench-signoff:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff-bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff-bench
 
 # Constraints and taps on the placed database
 early:
