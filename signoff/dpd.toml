@@ -36,3 +36,38 @@ reason = "scan flops are swapped in after floorplan and stitched after global pl
 workload = "test=workload,seed=1"
 from_ns = "traffic_start_ns"
 to_ns = "traffic_end_ns"
+
+# Converter and observation resets, timed to their own clocks as the interface gives
+[[timing.port]]
+name = "rst_tx_n"
+modes = ["func"]
+input_ns = [0.0, 0.8]
+
+[[timing.port]]
+name = "rst_obs_n"
+modes = ["func"]
+input_ns = [0.0, 0.8]
+
+# Interrupt, timed as AXI4-Lite
+[[timing.port]]
+name = "irq"
+modes = ["func"]
+output_ns = [0.0, 0.8]
+
+# Scan ports on the clock of their chain's domain
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.2]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.2]
+
+# Every port against the tester in scan shift
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
