@@ -9,6 +9,21 @@ source $::env(DPD_ROOT)/constraints/dpd_func.sdc
 unset_case_analysis [get_ports test_mode]
 unset_case_analysis [get_ports scan_en]
 
+# DAC lanes
+# With several corners in one session, a forwarded clock's latency mixes them, and repair would chase a
+# false offset between data and lane clock. The flow therefore keeps the lane cells as instantiated and
+# holds the lane pins only to change within half a clk_tx period. Sign-off judges the pin windows of the
+# functional constraints one corner at a time.
+foreach lane {0 1 2 3} {
+  set lane_pins [get_ports dac${lane}_data[*]]
+  unset_output_delay -clock clk_lane$lane $lane_pins
+  unset_output_delay -clock clk_lane$lane -clock_fall $lane_pins
+  set_output_delay -clock clk_tx -min 0 $lane_pins
+  set_output_delay -clock clk_tx -max 0 $lane_pins
+  set_output_delay -clock clk_tx -clock_fall -min 0 -add_delay $lane_pins
+  set_output_delay -clock clk_tx -clock_fall -max 0 -add_delay $lane_pins
+}
+
 # Scan clock
 create_clock -name scan_clk -period 10000 [get_ports scan_clk]
 set_clock_uncertainty -setup 300 [get_clocks scan_clk]

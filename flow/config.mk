@@ -45,12 +45,14 @@ export POST_MACRO_PLACE_TCL = $(DPD_ROOT)/flow/fences.tcl
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
 export PDN_TCL = $(DPD_ROOT)/flow/pdn.tcl
+export POST_PDN_TCL = $(DPD_ROOT)/flow/keep_lanes.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
 # Placement
 export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = $(DPD_ROOT)/flow/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(DPD_ROOT)/flow/connect_supplies.tcl
 
 # Clock tree
 # Port budgets follow the built tree, so the constraints are read again after it and timing is repaired

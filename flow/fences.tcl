@@ -41,7 +41,8 @@ proc port_cone {net direction depth} {
 }
 
 # Fence each lane's launch cells at its pins
-# The region is inclusive: the lane cells must stay inside, and port buffers and clock leaves may join them.
+# The fence is exclusive, so the lane cells stay inside and nothing else takes their sites. The placer
+# reads fence members from a group under the region.
 foreach {name box} $::floorplan(fences) {
   if {$name eq "obs"} {
     set ports [lsearch -all -inline -glob [lmap bterm [$block getBTerms] {$bterm getName}] {obs_data*}]
@@ -80,9 +81,10 @@ foreach {name box} $::floorplan(fences) {
   lassign $box x1 y1 x2 y2
   odb::dbBox_create $region [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] \
     [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]
-  $region setRegionType INCLUSIVE
+  $region setRegionType EXCLUSIVE
+  set group [odb::dbGroup_create $region fence_$name]
   foreach inst $members {
-    $region addInst $inst
+    $group addInst $inst
   }
   puts "fences: $name holds [llength $members] cells with $flops flops in $box"
 }

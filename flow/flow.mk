@@ -12,7 +12,7 @@ FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
 
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/config.mk) \
        WORK_HOME=$(FLOW_WORK) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(FLOW_DONT_USE)'
-OPENROAD_CHECK = openroad -no_init -no_splash -exit -threads $(NUM_CORES)
+OPENROAD_CHECK = openroad -no_init -no_splash -exit
 
 ASAP7_LEF := $(FLOW_HOME)/platforms/asap7/lef
 CELL_LEFS := $(ASAP7_LEF)/asap7sc7p5t_28_L_1x_220121a.lef $(ASAP7_LEF)/asap7sc7p5t_28_R_1x_220121a.lef \
@@ -20,7 +20,7 @@ CELL_LEFS := $(ASAP7_LEF)/asap7sc7p5t_28_L_1x_220121a.lef $(ASAP7_LEF)/asap7sc7p
 MACRO_LEFS := $(ASAP7_LEF)/fakeram7_256x32.lef $(ASAP7_LEF)/fakeram_256x64.lef
 CONSTRAINTS := constraints/dpd_flow.sdc constraints/dpd_func.sdc
 
-.PHONY: synth floorplan place ci-flow check-flow check-floorplan flow-clean
+.PHONY: synth floorplan place ci-flow check-flow check-floorplan report-place placed-image flow-clean
 
 synth: $(FLOW_RESULTS)/1_synth.odb
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb
@@ -44,20 +44,36 @@ $(FLOW_RESULTS)/2_2_floorplan_macro.odb: $(FLOW_RESULTS)/2_1_floorplan.odb flow/
 	$(ORFS) do-2_2_floorplan_macro
 $(FLOW_RESULTS)/2_3_floorplan_tapcell.odb: $(FLOW_RESULTS)/2_2_floorplan_macro.odb
 	$(ORFS) do-2_3_floorplan_tapcell
-$(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/2_3_floorplan_tapcell.odb flow/pdn.tcl
+$(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/2_3_floorplan_tapcell.odb flow/pdn.tcl flow/keep_lanes.tcl
 	$(ORFS) do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
 
 # Global placement with scan stitching, then repair and legalization
 $(FLOW_RESULTS)/3_3_place_gp.odb: $(FLOW_RESULTS)/2_floorplan.odb flow/scan_stitch.tcl
 	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
-$(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/3_3_place_gp.odb
+$(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/3_3_place_gp.odb flow/connect_supplies.tcl
 	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
-# Checks on the globally placed design
+# Checks on the globally placed design, once for each set of constraints
 check-flow: $(FLOW_RESULTS)/3_3_place_gp.odb
-	$(OPENROAD_CHECK) -log $(FLOW_LOGS)/check_placed.log flow/check_placed.tcl
+	status=0; \
+	for mode in func shift flow; do \
+	  $(ORFS) run RUN_SCRIPT=$(abspath flow/check_placed.tcl) RUN_LOG_NAME_STEM=check_placed_$$mode \
+	    CHECK_ODB=$< CHECK_SDC=$(abspath constraints)/dpd_$$mode.sdc CHECK_MODE=$$mode || status=1; \
+	done; \
+	exit $$status
 
 ci-flow: check-flow
+
+# Cell counts and worst paths of the legalized placement, in functional mode
+report-place: $(FLOW_RESULTS)/3_place.odb
+	for corner in slow fast; do \
+	  $(ORFS) run RUN_SCRIPT=$(abspath flow/report_placed.tcl) RUN_LOG_NAME_STEM=report_placed_$$corner \
+	    REPORT_ODB=$< REPORT_SDC=$(abspath constraints/dpd_func.sdc) CORNERS=$$corner || exit 1; \
+	done
+
+placed-image: $(FLOW_RESULTS)/3_place.odb
+	IMAGE_ODB=$< IMAGE_PNG=$(abspath runs/dpd_placed.png) QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD_CHECK) flow/layout_image.tcl
 
 check-floorplan:
 	$(OPENROAD_CHECK) -python scripts/check_floorplan.py --config flow/config.mk \

@@ -122,3 +122,6 @@ foreach {clock count} $domains {
 if {$found != $total} {
   utl::error FLW 941 "$found of $total scan flops belong to a functional clock domain."
 }
+
+# Connect the supplies of every cell added since the grid
+global_connect

@@ -244,7 +244,7 @@ def check_fences(block):
         if region is None:
             fail(f"fence {name} is missing")
             continue
-        members = list(region.getRegionInsts())
+        members = list(region.getRegionInsts()) + [inst for group in region.getGroups() for inst in group.getInsts()]
         flops = [inst for inst in members if inst.getMaster().isSequential()]
         if not flops:
             fail(f"fence {name} holds no flops")
