@@ -132,7 +132,7 @@ Units and latency
 Latency counts clk_core edges from the edge that loads a beat into the input
 register (edge 0) to the edge that writes the lane FIFO. The requirement is at
 most 24 edges, which is set by the TDD turnaround budget. The FIFO write falls
-on edge 20, so 4 cycles remain for a stage that timing later has to split.
+on edge 21, so 3 cycles remain for a stage that timing later has to split.
 
 .. list-table::
    :header-rows: 1
@@ -154,25 +154,25 @@ on edge 20, so 4 cycles remain for a stage that timing later has to split.
      - 3
      - 2 to 4
    * - envelope CORDIC
-     - pre-rotation (5), five stages of two micro-rotations (6 to 10), bias rounding (11), gain and saturation to the index, duplicated at each SRAM pair (12)
+     - pre-rotation (5), five stages of two micro-rotations (6 to 10), bias rounding (11), gain and saturation to the index (12)
      - 8
      - 5 to 12
    * - table stage
-     - SRAM read (13), read data register (14)
-     - 2
-     - 13 to 14
-   * - gain stage
-     - two complex 16x16 products summed in carry-save, final add
+     - index and address registers, duplicated at each SRAM pair (13), SRAM read (14), read data register (15)
      - 3
-     - 15 to 17
+     - 13 to 15
+   * - gain stage
+     - each 16x16 product in carry-save (16), the four products of each part summed in carry-save (17), final add (18)
+     - 3
+     - 16 to 18
    * - output stage
-     - bias rounding (18), saturation (19)
+     - bias rounding (19), saturation (20)
      - 2
-     - 18 to 19
+     - 19 to 20
    * - lane FIFO
      - write into the antenna's FIFO
      - 1
-     - 20
+     - 21
 
 The CORDIC follows the structure of the CORDIC16 reference design (sections
 "cordic_pre_rotate_16.v", "cordic_round.v" and "gain_and_saturate.v"), cut down

@@ -21,9 +21,9 @@ module dpd_cordic (
   output logic [6:0]  index
 );
 
-  // Registers from pre-rotation (edge 5) to rounding (edge 11)
-  localparam int DEPTH = 7;
-  localparam int LOOKAHEAD = 4;
+  // Registers from pre-rotation (edge 5) to the index (edge 12)
+  localparam int DEPTH = 8;
+  localparam int LOOKAHEAD = 5;
 
   // Width of y in each rotation stage
   // These cover every y that a pre-rotated sample reaches, as the exhaustive
@@ -97,8 +97,9 @@ module dpd_cordic (
     .magnitude (magnitude)
   );
 
-  // Edge 12: scale and saturate into the table pairs' index registers
+  // Edge 12: scale and saturate into the index register
   dpd_cordic_gain u_gain (
+    .clk       (clk),
     .magnitude (magnitude),
     .index     (index)
   );

@@ -183,7 +183,7 @@ module dpd_datapath #(
   assign mark_done = cancelled_valid && cancelled_marked;
   assign mark_killed = cancelled_valid && cancelled_marked && cancelled_kill;
 
-  // Edges 5 to 11: envelope CORDIC, index register at edge 12
+  // Edges 5 to 12: envelope CORDIC, index register at edge 12
   dpd_cordic u_cordic (
     .clk               (clk),
     .rst               (rst),
@@ -202,7 +202,7 @@ module dpd_datapath #(
     .index             (index)
   );
 
-  // Edges 12 to 14: table read
+  // Edges 13 to 15: table read
   dpd_table_stage u_table (
     .clk               (clk),
     .rst               (rst),
@@ -234,7 +234,7 @@ module dpd_datapath #(
     .out_gain1         (table_out_gain1)
   );
 
-  // Edges 15 to 17: gain stage
+  // Edges 16 to 18: gain stage
   dpd_gain_stage u_gain (
     .clk         (clk),
     .rst         (rst),
@@ -254,7 +254,7 @@ module dpd_datapath #(
     .out_q       (gain_q)
   );
 
-  // Edges 18 and 19: rounding and saturation, lane FIFO write at edge 20
+  // Edges 19 and 20: rounding and saturation, lane FIFO write at edge 21
   dpd_output_stage u_output (
     .clk           (clk),
     .rst           (rst),

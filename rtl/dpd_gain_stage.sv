@@ -26,29 +26,29 @@ module dpd_gain_stage (
 
   // Product pairs in the order x*G0 real, x1*G1 real, x*G0 imaginary,
   // x1*G1 imaginary
-  logic [3:0][1:0][15:0]  operand_sample;
-  logic [3:0][1:0][15:0]  operand_gain;
-  logic [3:0]             negate_second;
-  logic [3:0][WIDTH-1:0]  pair_sum;
-  logic [3:0][WIDTH-1:0]  pair_carry;
-  logic                   part_valid;
-  logic [1:0]             part_antenna;
-  logic                   part_kill;
-  logic                   part_marked;
-  logic [3:0][WIDTH-1:0]  part_sum;
-  logic [3:0][WIDTH-1:0]  part_carry;
-  logic [WIDTH-1:0]       sum_i;
-  logic [WIDTH-1:0]       carry_i;
-  logic [WIDTH-1:0]       sum_q;
-  logic [WIDTH-1:0]       carry_q;
-  logic                   middle_valid;
-  logic [1:0]             middle_antenna;
-  logic                   middle_kill;
-  logic                   middle_marked;
-  logic [WIDTH-1:0]       middle_sum_i;
-  logic [WIDTH-1:0]       middle_carry_i;
-  logic [WIDTH-1:0]       middle_sum_q;
-  logic [WIDTH-1:0]       middle_carry_q;
+  logic [3:0][1:0][15:0]      operand_sample;
+  logic [3:0][1:0][15:0]      operand_gain;
+  logic [3:0]                 negate_second;
+  logic [3:0][1:0][WIDTH-1:0] pair_sum;
+  logic [3:0][1:0][WIDTH-1:0] pair_carry;
+  logic                       part_valid;
+  logic [1:0]                 part_antenna;
+  logic                       part_kill;
+  logic                       part_marked;
+  logic [3:0][1:0][WIDTH-1:0] part_sum;
+  logic [3:0][1:0][WIDTH-1:0] part_carry;
+  logic [WIDTH-1:0]           sum_i;
+  logic [WIDTH-1:0]           carry_i;
+  logic [WIDTH-1:0]           sum_q;
+  logic [WIDTH-1:0]           carry_q;
+  logic                       middle_valid;
+  logic [1:0]                 middle_antenna;
+  logic                       middle_kill;
+  logic                       middle_marked;
+  logic [WIDTH-1:0]           middle_sum_i;
+  logic [WIDTH-1:0]           middle_carry_i;
+  logic [WIDTH-1:0]           middle_sum_q;
+  logic [WIDTH-1:0]           middle_carry_q;
 
   // Pair every sample with its gain
   assign operand_sample[0] = {in_sample[31:16], in_sample[15:0]};
@@ -64,7 +64,9 @@ module dpd_gain_stage (
   assign operand_gain[3] = {in_gain1[15:0], in_gain1[31:16]};
   assign negate_second[3] = 1'b0;
 
-  // Edge 15: two 16x16 products per pair, in carry-save form
+  // Edge 16: two 16x16 products per pair, each in carry-save form
+  // Each product's nine rows are compressed on their own, so this stage
+  // ends after four 3:2 levels and the next stage takes the rest.
   for (genvar pair = 0; pair < 4; pair++) begin : pairs
     wire [17:0][WIDTH-1:0] rows;
 
@@ -82,10 +84,16 @@ module dpd_gain_stage (
       .rows         (rows[17:9])
     );
 
-    dpd_carry_save #(.ROWS (18), .WIDTH (WIDTH)) u_tree (
-      .rows  (rows),
-      .sum   (pair_sum[pair]),
-      .carry (pair_carry[pair])
+    dpd_carry_save #(.ROWS (9), .WIDTH (WIDTH)) u_tree_first (
+      .rows  (rows[8:0]),
+      .sum   (pair_sum[pair][0]),
+      .carry (pair_carry[pair][0])
+    );
+
+    dpd_carry_save #(.ROWS (9), .WIDTH (WIDTH)) u_tree_second (
+      .rows  (rows[17:9]),
+      .sum   (pair_sum[pair][1]),
+      .carry (pair_carry[pair][1])
     );
   end
 
@@ -105,14 +113,14 @@ module dpd_gain_stage (
     part_carry <= pair_carry;
   end
 
-  // Edge 16: add the two pairs of each part in carry-save form
-  dpd_carry_save #(.ROWS (4), .WIDTH (WIDTH)) u_tree_i (
+  // Edge 17: add the four products of each part in carry-save form
+  dpd_carry_save #(.ROWS (8), .WIDTH (WIDTH)) u_tree_i (
     .rows  ({part_carry[1], part_sum[1], part_carry[0], part_sum[0]}),
     .sum   (sum_i),
     .carry (carry_i)
   );
 
-  dpd_carry_save #(.ROWS (4), .WIDTH (WIDTH)) u_tree_q (
+  dpd_carry_save #(.ROWS (8), .WIDTH (WIDTH)) u_tree_q (
     .rows  ({part_carry[3], part_sum[3], part_carry[2], part_sum[2]}),
     .sum   (sum_q),
     .carry (carry_q)
@@ -136,7 +144,7 @@ module dpd_gain_stage (
     middle_carry_q <= carry_q;
   end
 
-  // Edge 17: final add
+  // Edge 18: final add
   always_ff @(posedge clk) begin
     if (rst) begin
       out_valid <= 1'b0;

@@ -33,7 +33,7 @@ module dpd_table_pair (
   logic        tap_memory;
 
   // Grant the engine the cycles the datapath leaves free
-  // reserved is the edge-9 sample, so eng_free high in one cycle lets the
+  // reserved is the edge-10 sample, so eng_free high in one cycle lets the
   // engine drive a request in the next, whose channel load the datapath
   // does not need.
   always_ff @(posedge clk) begin

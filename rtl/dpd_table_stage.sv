@@ -58,7 +58,7 @@ module dpd_table_stage (
 
   logic [3:0][31:0] previous;
 
-  // Edge 12: one read per sample, on its own antenna's pair
+  // Edge 13: one read per sample, on its own antenna's pair
   for (genvar antenna = 0; antenna < 4; antenna++) begin : pair
     assign read[antenna] = in_valid && in_antenna == antenna;
     assign reserved[antenna] = lookahead_valid && lookahead_antenna == antenna;
@@ -105,7 +105,7 @@ module dpd_table_stage (
     channel_sample <= in_sample;
   end
 
-  // Edge 13: the SRAM read
+  // Edge 14: the SRAM read
   always_ff @(posedge clk) begin
     memory_antenna <= channel_antenna;
     memory_kill <= channel_kill;
@@ -123,7 +123,7 @@ module dpd_table_stage (
     end
   end
 
-  // Edge 14: register the gains and both samples
+  // Edge 15: register the gains and both samples
   always_ff @(posedge clk) begin
     out_antenna <= memory_antenna;
     out_kill <= memory_kill;

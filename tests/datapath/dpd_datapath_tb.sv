@@ -318,10 +318,10 @@ module dpd_datapath_tb #(
 
   // Check the grant against the beats in flight
   // eng_free in cycle c grants the channel load at edge c+2, which a beat
-  // accepted at edge c-10 would use.
+  // accepted at edge c-11 would use.
   always @(negedge clk) begin
-    if (run_cycles > 12) begin
-      earlier = accepted_at[(cycle - 10) % HISTORY];
+    if (run_cycles > 13) begin
+      earlier = accepted_at[(cycle - 11) % HISTORY];
       for (int antenna = 0; antenna < 4; antenna++) begin
         if (eng_free[antenna] != (earlier < 0 || beat_antenna[earlier % HISTORY] != antenna)) begin
           fail($sformatf("eng_free[%0d] is %0d", antenna, eng_free[antenna]));
@@ -403,13 +403,13 @@ module dpd_datapath_tb #(
 
       // Mirror the instant hold and the tx flush
       empty = 1'b1;
-      for (int edge_back = 1; edge_back <= 20; edge_back++) begin
+      for (int edge_back = 1; edge_back <= 21; edge_back++) begin
         if (cycle - edge_back > 0 && accepted_at[(cycle - edge_back) % HISTORY] >= 0) begin
           empty = 1'b0;
         end
       end
       for (number = oldest_beat; number < beat_count; number++) begin
-        if (cycle - beat_cycle[number % HISTORY] == 19) begin
+        if (cycle - beat_cycle[number % HISTORY] == 20) begin
           antenna = beat_antenna[number % HISTORY];
           if (!beat_kill[number % HISTORY] && !(tx_rst || model_flush)) begin
             lane_expect[antenna][lane_tail[antenna] % 64] = number;
@@ -462,7 +462,7 @@ module dpd_datapath_tb #(
         end
 
         // Look up the gains and apply them
-        if (age == 12) begin
+        if (age == 13) begin
           index = envelope_index(beat_y_i[number % HISTORY], beat_y_q[number % HISTORY]);
           unity = bypass || !table_valid[antenna];
           gain0 = unity ? 32'h4000_0000 : table0[antenna][{active_half[antenna], 7'(index)}];
