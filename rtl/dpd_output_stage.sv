@@ -40,7 +40,7 @@ module dpd_output_stage (
     end
   endfunction
 
-  // Edge 18: add the bias and drop 14 fraction bits
+  // Edge 19: add the bias and drop 14 fraction bits
   assign biased_i = in_i + BIAS;
   assign biased_q = in_q + BIAS;
 
@@ -60,7 +60,7 @@ module dpd_output_stage (
     rounded_q <= biased_q[33:14];
   end
 
-  // Edge 19: saturate and pick the lane
+  // Edge 20: saturate and pick the lane
   // A killed sample and every sample during a tx reset flush leave the
   // pipeline without a write.
   always_ff @(posedge clk) begin
