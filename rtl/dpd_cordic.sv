@@ -46,7 +46,8 @@ module dpd_cordic (
   logic [5:0][17:0]        x;
   logic [5:0][17:0]        y;
   logic [5:0]              negative;
-  logic [15:0]             magnitude;
+  logic [25:0]             scaled_high;
+  logic [25:0]             scaled_low;
 
   // Carry each sample beside the rotation
   always_ff @(posedge clk) begin
@@ -90,18 +91,20 @@ module dpd_cordic (
     );
   end
 
-  // Edge 11: round to 16 bits
+  // Edge 11: round to 16 bits and start the gain
   dpd_cordic_round u_round (
-    .clk       (clk),
-    .x_in      (x[5]),
-    .magnitude (magnitude)
+    .clk         (clk),
+    .x_in        (x[5]),
+    .scaled_high (scaled_high),
+    .scaled_low  (scaled_low)
   );
 
-  // Edge 12: scale and saturate into the index register
+  // Edge 12: finish the gain and saturate into the index register
   dpd_cordic_gain u_gain (
-    .clk       (clk),
-    .magnitude (magnitude),
-    .index     (index)
+    .clk         (clk),
+    .scaled_high (scaled_high),
+    .scaled_low  (scaled_low),
+    .index       (index)
   );
 
   // Tell the table pairs which antenna reaches them three edges later

@@ -2,17 +2,16 @@
 
 module dpd_cordic_gain (
   input  logic        clk,
-  input  logic [15:0] magnitude,
+  input  logic [25:0] scaled_high,
+  input  logic [25:0] scaled_low,
   output logic [6:0]  index
 );
-
-  localparam logic [9:0] GAIN = 10'd622;
 
   logic [25:0] scaled;
   logic [6:0]  saturated;
 
-  // Multiply by the gain constant and drop 16 fraction bits
-  assign scaled = magnitude * GAIN;
+  // Finish the multiply by 622 and drop 16 fraction bits
+  assign scaled = scaled_high - scaled_low;
 
   // Saturate to the last table entry
   assign saturated = (scaled[25:23] != 3'd0) ? 7'd127 : scaled[22:16];

@@ -17,7 +17,7 @@ STAGES = [
     ("edge 8 CORDIC rotations 4, 5", r"^u_cordic\.(rotation\[2\]|negative\[3\])"),
     ("edge 9 CORDIC rotations 6, 7", r"^u_cordic\.(rotation\[3\]|negative\[4\])"),
     ("edge 10 CORDIC rotations 8, 9", r"^u_cordic\.(rotation\[4\]|negative\[5\])"),
-    ("edge 11 CORDIC rounding", r"^u_cordic\.(u_round|magnitude)"),
+    ("edge 11 CORDIC rounding", r"^u_cordic\.(u_round|scaled_)"),
     ("edge 12 CORDIC gain and saturation", r"^(u_cordic\.(u_gain|index)|index\b)"),
     ("edges 5-12 CORDIC side band", r"^(u_cordic\.|rounded_|lookahead_)"),
     ("edge 13 channel registers", r"^(u_table\.pair\[\d\]\.u_pair\.(address|enable|write|previous_index|tap_channel|eng_free)|u_table\.channel_|eng_free)"),
