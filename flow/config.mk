@@ -22,6 +22,10 @@ export ASAP7_USE_VT = LVT RVT SLVT
 export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
 
+# Leave port aliases as assignments. Buffers for them would sit on the DAC data pins but not on the lane
+# clock pins, which share their launch cells.
+export SYNTH_INSBUF = 0
+
 # SRAM macros
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_256x32.lef \
                          $(PLATFORM_DIR)/lef/fakeram_256x64.lef

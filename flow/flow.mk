@@ -20,7 +20,7 @@ CELL_LEFS := $(ASAP7_LEF)/asap7sc7p5t_28_L_1x_220121a.lef $(ASAP7_LEF)/asap7sc7p
 MACRO_LEFS := $(ASAP7_LEF)/fakeram7_256x32.lef $(ASAP7_LEF)/fakeram_256x64.lef
 CONSTRAINTS := constraints/dpd_flow.sdc constraints/dpd_func.sdc
 
-.PHONY: synth floorplan place ci-flow check-flow check-floorplan report-place placed-image flow-clean
+.PHONY: synth floorplan place ci-flow check-flow check-floorplan report-place flow-clean
 
 synth: $(FLOW_RESULTS)/1_synth.odb
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb
@@ -70,10 +70,6 @@ report-place: $(FLOW_RESULTS)/3_place.odb
 	  $(ORFS) run RUN_SCRIPT=$(abspath flow/report_placed.tcl) RUN_LOG_NAME_STEM=report_placed_$$corner \
 	    REPORT_ODB=$< REPORT_SDC=$(abspath constraints/dpd_func.sdc) CORNERS=$$corner || exit 1; \
 	done
-
-placed-image: $(FLOW_RESULTS)/3_place.odb
-	IMAGE_ODB=$< IMAGE_PNG=$(abspath runs/dpd_placed.png) QT_QPA_PLATFORM=offscreen \
-	  $(OPENROAD_CHECK) flow/layout_image.tcl
 
 check-floorplan:
 	$(OPENROAD_CHECK) -python scripts/check_floorplan.py --config flow/config.mk \

@@ -103,6 +103,8 @@ foreach {clock count} $domains {
     }
 
     # Link scan_in, the flops and scan_out
+    # A fenced lane flop drives the next scan input through a buffer of its own, so that every launch flop
+    # of a lane, data and clock alike, has the same load however far the chain goes from it.
     set net [scan_input_net $block $buffer_master $port]
     foreach inst [concat $falling $rising] {
       [$inst findITerm SI] connect $net
@@ -111,6 +113,16 @@ foreach {clock count} $domains {
       if {$net == "NULL"} {
         set net [odb::dbNet_create $block scan_link_[$inst getId]]
         $output connect $net
+      }
+      if {[$inst getGroup] != "NULL"} {
+        set buffer [odb::dbInst_create $block $buffer_master scan_isolation_[$inst getId]]
+        set isolated [odb::dbNet_create $block scan_isolated_[$inst getId]]
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $isolated
+        $buffer setLocation {*}[$inst getLocation]
+        $buffer setPlacementStatus PLACED
+        [$inst getGroup] addInst $buffer
+        set net $isolated
       }
     }
     connect_scan_output $block $buffer_master $port $net
