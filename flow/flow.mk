@@ -54,10 +54,11 @@ $(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/3_3_place_gp.odb flow/connect_suppl
 	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
 # Checks on the globally placed design, once for each set of constraints
+# The checks look for paths, not slack, so the slow corner alone is read.
 check-flow: $(FLOW_RESULTS)/3_3_place_gp.odb
 	status=0; \
 	for mode in func shift flow; do \
-	  $(ORFS) run RUN_SCRIPT=$(abspath flow/check_placed.tcl) RUN_LOG_NAME_STEM=check_placed_$$mode \
+	  $(ORFS) run RUN_SCRIPT=$(abspath flow/check_placed.tcl) RUN_LOG_NAME_STEM=check_placed_$$mode CORNERS=slow \
 	    CHECK_ODB=$< CHECK_SDC=$(abspath constraints)/dpd_$$mode.sdc CHECK_MODE=$$mode || status=1; \
 	done; \
 	exit $$status
