@@ -37,3 +37,21 @@ overflow.
      - 0.194 at the last iteration
      - not routed
      - 7,576.5 cells, 4,213.4 macros
+   * - r04
+     - 48e6ed5
+     - detailed placement
+     - -79.9
+     - not recorded
+     - not judged
+     - 0.195 at the last iteration
+     - not routed
+     - 7,731.4 cells, 4,213.4 macros
+   * - r05
+     - f9aee57
+     - detailed placement
+     - -11.9
+     - -79,287 (stock report, all groups)
+     - -11.1 (fast)
+     - 0.195 at the last iteration
+     - not routed
+     - 7,553.6 cells, 4,213.4 macros

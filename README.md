@@ -13,7 +13,7 @@ OpenROAD-flow-scripts.
 
 ![Placed layout](runs/dpd_placed.png)
 
-Placed layout of run r03 (cells coloured by unit: datapath red, update engine
+Placed layout of run r05 (cells coloured by unit: datapath red, update engine
 green, lane FIFOs orange, lane launch cells magenta, observation cyan, registers
 and AXI violet and brown, SRAMs blue, cells whose names carry no unit grey).
 
@@ -22,20 +22,22 @@ and AXI violet and brown, SRAMs blue, cells whose names carry no unit grey).
 The block is **not signed off**. The RTL, testbench, reference model,
 constraints and the flow through detailed placement are in place; clock tree,
 routing, GDS and the full sign-off run have not been made yet. The figures below
-come from run r03 at commit 387e93b unless a row says otherwise.
+come from run r05 at commit f9aee57 unless a row says otherwise. Commits after
+f9aee57 change the flow's lane loading and the documents; they passed CI but
+have not been placed in a recorded run.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| clk_core 1.12 GHz, setup at SS with 5% OCV and 3% uncertainty | WNS -73.1 ps, TNS -15.8 ns (open: about -45 ps is the placement target) | r03, placed, ideal clocks |
-| clk_cfg 560 MHz | WNS +35.0 ps | r03, placed |
-| clk_tx, clk_obs 491.52 MHz | clk_tx +373.3 ps, clk_obs +225.0 ps | r03, placed |
+| clk_core 1.12 GHz, setup at SS with 5% OCV and 3% uncertainty | WNS -11.9 ps (1.3% of the period) | r05, placed, ideal clocks |
+| clk_cfg 560 MHz | WNS +41.5 ps | r05, placed |
+| clk_tx, clk_obs 491.52 MHz | clk_tx +330.0 ps, clk_obs +224.6 ps | r05, placed |
 | hold 8 ps at FF | not judged before the clock tree | |
-| about 52,000 cells | 54,247 at synthesis (XTALK_TAPS = 1) | r01 |
-| input port to lane FIFO write at most 24 clk_core cycles | 20 cycles on every antenna | datapath unit bench |
+| about 52,000 cells | 54,247 at synthesis (XTALK_TAPS = 1, run r01); 54,189 placed | r01, r05 |
+| input port to lane FIFO write at most 24 clk_core cycles | 21 cycles on every antenna | datapath unit bench |
 | one antenna-sample per cycle (peak 1000 beats per 1000 cycles) | 1000 | testbench workload run |
 | no stall at 4 x 245.76 MS/s | 0 stall cycles | testbench workload run |
-| outline 2:1, long edge south, 53% starting utilization | 212.76 x 106.38 µm (22,633 µm²), 53.04% without taps | r03 floorplan |
-| SLVT at most 35% of cells | 12.2% (6,722 of 55,263 cells) | r03, placed |
+| outline 2:1, long edge south, 53% starting utilization | 213.84 x 106.92 µm (22,864 µm²), 52.95% without taps | r05 floorplan |
+| SLVT at most 35% of cells | 10.6% (5,719 of 54,189 cells) | r05, placed |
 | DAC data within ±120 ps of its lane clock | not measured before the clock tree | |
 | clk_core skew 80 ps, insertion 350 ps | not measured before the clock tree | |
 | static IR drop 2.5% per rail | not measured | |
@@ -49,7 +51,7 @@ bench, the four-state reset check, the constraints of both modes (`signoff run
 lane fences, power grid, scan flops and chain stitching through placement.
 
 What is open is listed in `signoff/pending` and in the run records under
-`runs/`: placed clk_core timing beyond the 5% margin, the clock trees,
+`runs/`: the clock trees,
 routing, GDS, the full sign-off run, coverage, and the hand-off views.
 
 ## Using the repository
