@@ -41,7 +41,8 @@ this run.
      - 224.6
      - -5.1
 
-clk_core is now within 1.4% of its period at placement, with ideal clocks,
+clk_core is now within 1.4% of its period at placement (TNS -11.9 ps, on that
+one endpoint; clk_cfg, clk_tx and clk_obs have no negative endpoint), with ideal clocks,
 scan flops, clock gates, 5% OCV and 3% uncertainty in. The worst path is in the
 gain stage's carry-save rows. The stock placement report, which times the
 flow's own constraints with test_mode free and scan_clk against every

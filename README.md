@@ -28,9 +28,9 @@ have not been placed in a recorded run.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| clk_core 1.12 GHz, setup at SS with 5% OCV and 3% uncertainty | WNS -11.9 ps (1.3% of the period) | r05, placed, ideal clocks |
-| clk_cfg 560 MHz | WNS +41.5 ps | r05, placed |
-| clk_tx, clk_obs 491.52 MHz | clk_tx +330.0 ps, clk_obs +224.6 ps | r05, placed |
+| clk_core 1.12 GHz, setup at SS with 5% OCV and 3% uncertainty | WNS -11.9 ps (1.3% of the period), TNS -11.9 ps on 1 endpoint | r05, placed, ideal clocks |
+| clk_cfg 560 MHz | WNS +41.5 ps, TNS 0 | r05, placed |
+| clk_tx, clk_obs 491.52 MHz | clk_tx WNS +330.0 ps, clk_obs WNS +224.6 ps, TNS 0 | r05, placed |
 | hold 8 ps at FF | not judged before the clock tree | |
 | about 52,000 cells | 54,247 at synthesis (XTALK_TAPS = 1, run r01); 54,189 placed | r01, r05 |
 | input port to lane FIFO write at most 24 clk_core cycles | 21 cycles on every antenna | datapath unit bench |
