@@ -47,9 +47,14 @@ a rebalanced gain stage.
      - 225.0
      - -5.2
 
-The hold misses are before any hold repair and clock tree, and the DAC lane
-windows read here (-47 to -119 ps at the slow corner) come from an unbuilt
-clk_tx tree, in which the AO22 root mux alone drives every sink of the
-domain. Neither is judged before the tree is built. The SLVT share (12.2%) and
+The hold misses are before any hold repair and clock tree. The DAC lane
+windows read here (-47 to -119 ps at the slow corner) were first put down to
+the unbuilt clk_tx tree, but data and lane clock share that tree. The cause
+was the load on the data launch flops: each one also drove a scan link to a
+flop up to 36 µm away, and synthesis had put a buffer on the data pins that the
+lane clock pins did not get. Commit 8aaf867 gives every fenced lane flop its own
+scan buffer and turns off those synthesis buffers (SYNTH_INSBUF = 0); a
+placement of that commit read the lane windows at +0.8 to +4.6 ps of setup and
++68.6 to +74.0 ps of hold at the slow corner, with clk_tx propagated. The SLVT share (12.2%) and
 utilization (53.04%) checks passed on this run. Not run: clock tree, routing,
 the full sign-off.

@@ -53,5 +53,14 @@ constraints.
 Not judged here: hold (no repair before the clock tree), the DAC lane windows
 (the clk_tx tree is not built, so the root mux alone drives the lanes; the
 placement estimate reads -48 to -110 ps at the slow corner), clock tree,
-routing. Commit 8aaf867, which came after this run, matches the loads of the
-lane data and clock pins; it has not been placed in a recorded run yet.
+routing.
+
+A later placement of the flow at commit 0aa9f7d (the same RTL, the lane loading
+of 8aaf867, synthesis without port-alias buffers, NUM_CORES=4 in place of 10)
+read clk_core at -209.7 ps, on ``u_cordic.rotation[2].u_stage.x_out[17]``: the
+stage's sign flop drove placement fan-out buffers and an undersized inverter
+of about 120 ps. No setup repair runs before the clock tree in this flow, so
+such a miss is left to sizing. The two placements differ by 200 ps on one
+path, which makes the r05 figure a result of that run and not a margin that
+the flow keeps. That placement was not kept as a recorded run; its other
+figures were clk_cfg +81.1 ps, clk_tx +407.2 ps, clk_obs +224.8 ps.

@@ -22,9 +22,10 @@ and AXI violet and brown, SRAMs blue, cells whose names carry no unit grey).
 The block is **not signed off**. The RTL, testbench, reference model,
 constraints and the flow through detailed placement are in place; clock tree,
 routing, GDS and the full sign-off run have not been made yet. The figures below
-come from run r05 at commit f9aee57 unless a row says otherwise. Commits after
-f9aee57 change the flow's lane loading and the documents; they passed CI but
-have not been placed in a recorded run.
+come from run r05 at commit f9aee57 unless a row says otherwise. A placement of
+the later flow (commit 0aa9f7d, four threads) read clk_core at -209.7 ps on one
+CORDIC stage path through an undersized inverter, so the clk_core figure is
+not yet a margin that the flow keeps; the r05 record gives both.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
@@ -51,7 +52,7 @@ bench, the four-state reset check, the constraints of both modes (`signoff run
 lane fences, power grid, scan flops and chain stitching through placement.
 
 What is open is listed in `signoff/pending` and in the run records under
-`runs/`: the clock trees,
+`runs/`: setup repair before or after the clock tree, the clock trees,
 routing, GDS, the full sign-off run, coverage, and the hand-off views.
 
 ## Using the repository
