@@ -195,6 +195,163 @@ module lanes_tb;
     $display("[%10.3f ns] lanes_tb: test %s, seed %0d%s", $realtime, test_name, seed, options);
   end
 
+  // Check every lane launch against its clk_tx edge
+  // The functional constraints time each DAC data bit against the lane clock
+  // edge launched by the same clk_tx edge (multicycle setup 0 and hold -1,
+  // both edges). The assertion dac_same_edge_launch holds the lanes to that
+  // on every clk_tx edge out of reset: each lane clock toggles once at the
+  // edge, each data bit changes at most once and only at the edge, and the
+  // byte then on the pins is the one the launch flops sampled at that edge.
+  localparam int MIN_LAUNCHES = 1000;
+
+  realtime         tx_toggle_time = 0;
+  bit              launch_rising = 1'b0;
+  logic [3:0][7:0] launch_intent = '0;
+  bit              launch_running = 1'b0;
+  bit              launch_reset_seen = 1'b0;
+  bit              rise_running = 1'b0;
+
+  logic [3:0][7:0] data_before = '0;
+  logic [3:0]      clock_before = '0;
+  int              clock_changes [4] = '{default: 0};
+  realtime         clock_change_time [4] = '{default: 0};
+  int              data_changes [4][8] = '{default: '{default: 0}};
+  bit              off_edge [4] = '{default: 1'b0};
+  realtime         off_edge_time [4] = '{default: 0};
+
+  int              launches_rising [4] = '{default: 0};
+  int              launches_falling [4] = '{default: 0};
+  int              launches_skipped = 0;
+
+  // Take what the launch flops sample at this edge
+  // The clock generator calls this just before it moves clk_tx, so every
+  // value read here is the one the flops see at the edge.
+  function automatic void take_launch_intent(bit rising);
+    tx_toggle_time = $realtime;
+    launch_rising = rising;
+    launch_intent = rising ? u_lanes.word_hi : u_lanes.word_lo;
+    if (tx_rst === 1'b1) begin
+      launch_reset_seen = 1'b1;
+    end
+
+    // Skip edges at which a launch flop is held by tx_rst
+    // The falling flop also needs the rising edge before it out of reset,
+    // because the rising flop is cleared there.
+    launch_running = launch_reset_seen && tx_rst === 1'b0 && (rising || rise_running);
+    if (rising) begin
+      rise_running = launch_running;
+    end
+  endfunction
+
+  // Record every change at the lane pins
+  always @(dac_data or dac_clk) begin
+    for (int lane = 0; lane < 4; lane++) begin
+      if (dac_clk[lane] !== clock_before[lane]) begin
+        clock_changes[lane]++;
+        clock_change_time[lane] = $realtime;
+      end
+      for (int bit_index = 0; bit_index < 8; bit_index++) begin
+        if (dac_data[lane][bit_index] !== data_before[lane][bit_index]) begin
+          data_changes[lane][bit_index]++;
+        end
+      end
+      if ((dac_data[lane] !== data_before[lane] || dac_clk[lane] !== clock_before[lane]) &&
+          $realtime != tx_toggle_time && !off_edge[lane]) begin
+        off_edge[lane] = 1'b1;
+        off_edge_time[lane] = $realtime;
+      end
+    end
+    data_before = dac_data;
+    clock_before = dac_clk;
+  end
+
+  // Judge each edge where the converter samples
+  // The converter delays its lane clock by a quarter period, so the pins are
+  // read a quarter period after the edge.
+  always @(clk_tx) begin
+    bit              rising;
+    bit              running;
+    logic [3:0][7:0] intent;
+    realtime         edge_time;
+    bit              clock_ok;
+    bit              data_ok;
+    string           edge_name;
+    string           problems;
+    rising = launch_rising;
+    running = launch_running;
+    intent = launch_intent;
+    edge_time = tx_toggle_time;
+    edge_name = "falling";
+    if (rising) begin
+      edge_name = "rising";
+    end
+    #(TX_PERIOD / 4);
+    if (test_mode == 1'b0) begin
+      if (!running) begin
+        launches_skipped++;
+      end else begin
+        for (int lane = 0; lane < 4; lane++) begin
+          clock_ok = clock_changes[lane] == 1 && clock_change_time[lane] == edge_time && dac_clk[lane] === rising;
+          data_ok = !off_edge[lane];
+          problems = "";
+          if (!clock_ok) begin
+            problems = {problems, $sformatf(", lane clock %b after %0d changes", dac_clk[lane], clock_changes[lane])};
+          end
+          if (off_edge[lane]) begin
+            problems = {problems, $sformatf(", a pin changed at %0.3f ns between clk_tx edges", off_edge_time[lane])};
+          end
+          for (int bit_index = 0; bit_index < 8; bit_index++) begin
+            if (data_changes[lane][bit_index] > 1) begin
+              data_ok = 1'b0;
+              problems = {problems, $sformatf(", data bit %0d changed %0d times", bit_index, data_changes[lane][bit_index])};
+            end
+          end
+          if (dac_data[lane] !== intent[lane]) begin
+            problems = {problems, $sformatf(", data %h where the launch flops sampled %h", dac_data[lane], intent[lane])};
+          end
+          dac_same_edge_launch: assert (clock_ok && data_ok && dac_data[lane] === intent[lane])
+          else begin
+            fail($sformatf("dac_same_edge_launch: lane %0d at the %s clk_tx edge of %0.3f ns%s",
+                           lane, edge_name, edge_time, problems));
+          end
+          off_edge[lane] = 1'b0;
+          if (rising) begin
+            launches_rising[lane]++;
+          end else begin
+            launches_falling[lane]++;
+          end
+        end
+      end
+    end
+
+    // Start the count for the next half cycle
+    for (int lane = 0; lane < 4; lane++) begin
+      clock_changes[lane] = 0;
+      for (int bit_index = 0; bit_index < 8; bit_index++) begin
+        data_changes[lane][bit_index] = 0;
+      end
+    end
+  end
+
+  // Report how often the launch check ran
+  // A lane that was checked on too few edges fails the run, so a check that
+  // stopped firing cannot pass unnoticed.
+  function automatic void report_launches();
+    if (test_name == "scan") begin
+      note("launches: not checked in test mode, where the lanes run on scan_clk");
+      return;
+    end
+    for (int lane = 0; lane < 4; lane++) begin
+      note($sformatf("launches: lane %0d checked at %0d rising and %0d falling clk_tx edges",
+                     lane, launches_rising[lane], launches_falling[lane]));
+      if (launches_rising[lane] < MIN_LAUNCHES || launches_falling[lane] < MIN_LAUNCHES) begin
+        fail($sformatf("dac_same_edge_launch ran on only %0d rising and %0d falling edges of lane %0d",
+                       launches_rising[lane], launches_falling[lane], lane));
+      end
+    end
+    note($sformatf("launches: %0d clk_tx edges skipped in tx reset", launches_skipped));
+  endfunction
+
   // Run the clocks at random phases
   // clk_cfg toggles on every clk_core rising edge, so its rising edges
   // align with every second clk_core rising edge.
@@ -212,8 +369,10 @@ module lanes_tb;
   initial begin
     #(($urandom_range(0, 999) / 1000.0) * TX_PERIOD);
     forever begin
+      take_launch_intent(1'b1);
       clk_tx = 1'b1;
       #(TX_PERIOD / 2);
+      take_launch_intent(1'b0);
       clk_tx = 1'b0;
       #(TX_PERIOD / 2);
     end
@@ -1010,6 +1169,7 @@ module lanes_tb;
     end
 
     note($sformatf("checked %0d lane sample slots", slots_seen));
+    report_launches();
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin

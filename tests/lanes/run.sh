@@ -31,19 +31,27 @@ for file in "${cells[@]}"; do
   fi
 done
 
+# Read the RTL from RTL if set, for a scratch copy under build/
+rtl=${RTL:-rtl}
+if [ ! -d "$rtl" ]; then
+  echo "lanes: RTL folder $rtl not found"
+  echo "FAIL"
+  exit 1
+fi
+
 sources=(
-  rtl/dpd_sync.sv
-  rtl/dpd_clock_mux.sv
-  rtl/dpd_clock_gate.sv
-  rtl/dpd_reset_sync.sv
-  rtl/dpd_resets.sv
-  rtl/dpd_lane_fifo.sv
-  rtl/dpd_lane_reader.sv
-  rtl/dpd_ddr_launch.sv
-  rtl/dpd_lanes.sv
-  rtl/dpd_obs_capture.sv
-  rtl/dpd_obs_fifo.sv
-  rtl/dpd_observation.sv
+  "$rtl"/dpd_sync.sv
+  "$rtl"/dpd_clock_mux.sv
+  "$rtl"/dpd_clock_gate.sv
+  "$rtl"/dpd_reset_sync.sv
+  "$rtl"/dpd_resets.sv
+  "$rtl"/dpd_lane_fifo.sv
+  "$rtl"/dpd_lane_reader.sv
+  "$rtl"/dpd_ddr_launch.sv
+  "$rtl"/dpd_lanes.sv
+  "$rtl"/dpd_obs_capture.sv
+  "$rtl"/dpd_obs_fifo.sv
+  "$rtl"/dpd_observation.sv
   tests/lanes/lanes_tb.sv
 )
 
