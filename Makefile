@@ -10,6 +10,7 @@ SIGNOFF_CONFIG := signoff/dpd.toml
 
 -include flow/flow.mk
 include checks/checks.mk
+include checks/scan.mk
 include checks/coverage.mk
 
 # Reference model
