@@ -25,6 +25,7 @@ module dpd_tb;
   localparam int STREAM_PERIOD_PACED = 2;
   localparam int STREAM_PERIOD_FULL = 3;
   localparam int STREAM_BROKEN = 4;
+  localparam int STREAM_CUT = 5;
 
   // Ports
   logic        clk_core;
@@ -207,6 +208,8 @@ module dpd_tb;
   // Observation driver
   int           obs_antenna;
   logic [31:0]  obs_gain;
+  bit           obs_ramp;
+  int           obs_ramp_value;
 
   // AXI
   int          axi_latency;
@@ -267,6 +270,15 @@ module dpd_tb;
       source_queue.push_back(period_beats[period_position]);
       period_position = (period_position + 1) % period_beats.size();
     end
+  endfunction
+
+  // Every beat of a cut instant is discarded, the lone antenna 3 beat as well
+  function automatic void push_cut_instant();
+    push_beat(0, 0, random_sample());
+    push_beat(0, 1, random_sample());
+    push_beat(0, 2, random_sample());
+    push_beat(1, 0, 32'h0);
+    push_beat(0, 3, random_sample());
   endfunction
 
   function automatic void push_broken_instant();
@@ -689,6 +701,11 @@ module dpd_tb;
               broken_toggle = !broken_toggle;
               next_due += instant_period;
             end
+          STREAM_CUT:
+            while ($realtime >= next_due) begin
+              push_cut_instant();
+              next_due += instant_period;
+            end
           default: ;
         endcase
       end
@@ -836,6 +853,10 @@ module dpd_tb;
       next_edge = (rst_obs_n === 1'b1) ? edge_count + 1 : -1;
       if (next_edge >= 0 && next_edge % 2 == 0) begin
         sample = observation_source($realtime - real'(OBS_PATH) * 2.0 * tx_period);
+        if (obs_ramp) begin
+          sample = pack(obs_ramp_value, 32767);
+          if (obs_ramp_value >= 8) obs_ramp_value -= 8;
+        end
       end
       if (next_edge < 0) obs_data = 8'(random_word());
       else obs_data = (next_edge % 2 == 0) ? sample[31:24] : sample[15:8];
@@ -2183,6 +2204,7 @@ module dpd_tb;
     if (alignment[0] != 9 && alignment[1] != 9)
       note($sformatf("pairing at full offer (lane latency %0.1f ns): offset %0d; paced (%0.1f ns): offset %0d",
                      latency[0], -alignment[0], latency[1], -alignment[1]));
+    run_ramp_pass(0);
     stream_stop();
     wait_drained();
   endtask
@@ -2190,6 +2212,7 @@ module dpd_tb;
   task automatic run_learn_errors();
     logic [31:0] value;
     logic [31:0] status;
+    logic [31:0] learn_status;
     logic [1:0] response;
     int refused_half;
     startup();
@@ -2269,8 +2292,107 @@ module dpd_tb;
     reg_read(REG_STATUS, value);
     if (!value[INSTANT_ERROR]) fail($sformatf("STATUS %08h without INSTANT_ERROR", value));
 
+    // Every beat is discarded from START on, so the marked sample is one of them
+    note("the marked sample itself discarded");
+    wait_instants(20);
+    clear_status();
+    stream_start(STREAM_CUT);
+    start_pass(1, 24);
+    expect_pass_failure(1, FAIL_KILLED, "marked sample itself discarded");
+    reg_read(REG_STATUS, value);
+    if (!value[INSTANT_ERROR]) fail($sformatf("STATUS %08h without INSTANT_ERROR after cut instants", value));
+    stream_start(STREAM_PACED);
+    raise_fill();
+    clear_status();
+
+    run_ramp_pass(63);
     stream_stop();
     wait_drained();
+  endtask
+
+  // A pass on a full-scale corner against a falling observation ramp
+  // Antenna 0 carries (32767, 32767), beyond the top envelope index, so every pair updates
+  // T0[127] and T1[127]. The observation falls by 8 every sample while the reference is
+  // constant, so E(d) rises with d and the pass must take -1. With a unity loop gain the
+  // error is (32767 - oI, 0), so u is (+, -) in every pair: MU_SHIFT 0 drives both entries
+  // to (32767, -32768), and MU_SHIFT 34 and above round every update to zero.
+  task automatic run_ramp_pass(int shift);
+    logic [31:0] status;
+    logic [31:0] learn_status;
+    logic [31:0] value;
+    logic [31:0] first;
+    logic [31:0] observed [8];
+    string what;
+    int entries [5];
+    beat_t beat;
+    entries = '{0, 1, 64, 126, 127};
+    what = $sformatf("MU_SHIFT %0d pass", shift);
+
+    note($sformatf("a pass with MU_SHIFT %0d, a full-scale reference and a falling observation", shift));
+    for (int k = 0; k < XTALK_TAPS; k++) set_tap(0, 1, k, 16'h0);
+    period_beats.delete();
+    for (int n = 0; n < 64; n++) begin
+      beat.gap = 0;
+      beat.antenna = 2'(n % 4);
+      beat.data = (n % 4 == 0) ? pack(32767, 32767) : random_sample();
+      period_beats.push_back(beat);
+    end
+    period_position = 0;
+    stream_start(STREAM_PERIOD_PACED);
+    wait_instants(40);
+    reg_write(REG_LOOP_GAIN, pack(UNITY, 0));
+    model_loop_gain = pack(UNITY, 0);
+
+    // The model's fill with the two saturated entries stands in for the trained tables
+    fill_tables(0);
+    if (shift < 34)
+      for (int t = 0; t < 2; t++) trained[t][ENTRIES - 1] = pack(32767, -32768);
+    for (int t = 0; t < 2; t++)
+      for (int e = 0; e < ENTRIES; e++) shadow_write(0, t, e, trained[t][e]);
+    pending_flips[0]++;
+
+    clear_status();
+    obs_ramp_value = 30000;
+    obs_ramp = 1;
+    start_pass(0, shift);
+    wait_pass_end(status, learn_status, 40000.0);
+    obs_ramp = 0;
+    if (!status[PASS_DONE] || status[PASS_FAILED])
+      fail($sformatf("%s: STATUS %08h, LEARN_STATUS %08h, expected PASS_DONE", what, status, learn_status));
+    else if (learn_status !== 32'h0000_00C0)
+      fail($sformatf("%s: LEARN_STATUS %08h, expected 000000c0 (antenna 0, offset -1)", what, learn_status));
+    else
+      note($sformatf("%s done, LEARN_STATUS %08h", what, learn_status));
+    confirm_tables(what);
+
+    // Check the ends of both captures
+    foreach (observed[n]) begin
+      reg_read(REFERENCE_WINDOW + 16'(4 * (n < 4 ? n : CAPTURE - 8 + n)), value);
+      if (value !== pack(32767, 32767)) fail($sformatf("%s: reference sample reads %08h, expected 7fff7fff", what, value));
+      reg_read(OBSERVATION_WINDOW + 16'(4 * (n < 4 ? n : CAPTURE - 8 + n)), observed[n]);
+    end
+    first = observed[0];
+    foreach (observed[n]) begin
+      value = pack(word_i(first) - 8 * (n < 4 ? n : CAPTURE - 8 + n), 32767);
+      if (observed[n] !== value)
+        fail($sformatf("%s: observation sample %0d reads %08h, expected %08h", what, n < 4 ? n : CAPTURE - 8 + n, observed[n], value));
+    end
+
+    // Bring the pass's half into the shadow and read it
+    // Antenna 0 reads only entry 127 from now on, so that entry of the half that becomes
+    // active is loaded first.
+    table_write(0, 0, ENTRIES - 1, pack(UNITY, 0));
+    table_write(0, 1, ENTRIES - 1, 0);
+    swap_tables(4'b0001);
+    confirm_tables({what, ", swap back"});
+    foreach (entries[n])
+      for (int t = 0; t < 2; t++) begin
+        reg_read(table_address(0, t, entries[n]), value);
+        if (value !== trained[t][entries[n]])
+          fail($sformatf("%s: T%0d[%0d] reads %08h, expected %08h", what, t, entries[n], value, trained[t][entries[n]]));
+      end
+    swap_tables(4'b0001);
+    confirm_tables({what, ", trained tables active"});
   endtask
 
   // Patterns of broken instants for the error run
@@ -2701,6 +2823,8 @@ module dpd_tb;
     history_head = 0;
     obs_antenna = 0;
     obs_gain = pack(UNITY, 0);
+    obs_ramp = 0;
+    obs_ramp_value = 0;
     axi_latency = 0;
     write_pending = 0;
     read_pending = 0;
