@@ -53,9 +53,9 @@ python3 tests/scan/chains.py "$netlist" --chains "$chains" "${model_options[@]}"
   fail "the chains could not be traced, so nothing was simulated"
 
 # Delay every flop and latch output by 10 ps in a copy of the kit's sequential models
-# The kit's models have no delay, so a clock branch with more buffers than
-# another would otherwise see its scan input change in the same time step as
-# its clock edge.
+# The kit's models have no delay, so after clock tree synthesis a flop on a
+# branch with more buffers can take a scan input that its predecessor has
+# already changed in the same time step.
 sed -E 's/^(\s*buf) (\((QN?), int_fwire_IQN?\);)/\1 #0.01 \2/' "$sequential" >"$build/seq_cells.v"
 delayed=$(grep -c 'buf #0.01 (QN*, int_fwire_IQ' "$build/seq_cells.v")
 [ "$delayed" -ge 20 ] || fail "only $delayed flop and latch outputs in $sequential took the delay"
@@ -67,7 +67,8 @@ library_options=(-l "$build/seq_cells.v")
 for file in "${cells[@]}"; do
   library_options+=(-l "$file")
 done
-echo "scan-sim: building the bench in $build"
+version=$(iverilog -V 2>&1 | head -n 1)
+echo "scan-sim: building the bench in $build with $version"
 if ! iverilog -g2012 -s scan_tb -o "$build/scan.vvp" \
     tests/scan/scan_tb.sv "$build/netlist.v" "$build/stubs.v" "${macros[@]}" "${library_options[@]}" \
     >"$build/build.log" 2>&1; then
@@ -75,9 +76,17 @@ if ! iverilog -g2012 -s scan_tb -o "$build/scan.vvp" \
   fail "build failed, see $build/build.log"
 fi
 
+# Reject a simulator that leaves the delayed pins of timing checks undriven
+# The kit's flops and clock gates take D, SI, SE and CLK through those pins,
+# so Icarus 12 and older would give X on every flop.
+if grep -q "will not be driven" "$build/build.log"; then
+  grep -m 1 "will not be driven" "$build/build.log"
+  fail "$version does not drive the kit models' delayed pins, Icarus 13 or later is needed"
+fi
+
 # Shift the pattern and judge the bench
 plusargs=(+seed="$seed")
-while read -r index length invert domain; do
+while read -r index length invert _; do
   plusargs+=(+length"$index"="$length" +invert"$index"="$invert")
 done <"$build/chains.txt"
 [ "${#plusargs[@]}" -eq $((2 * chains + 1)) ] || fail "$build/chains.txt does not list $chains chains"

@@ -232,6 +232,7 @@ module scan_tb;
       scan_clk = 1'b0;
       if (cycle % 500 == 0) begin
         $display("scan: cycle %0d of %0d", cycle, cycles);
+        $fflush();
       end
     end
 
