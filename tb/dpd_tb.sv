@@ -2262,6 +2262,18 @@ module dpd_tb;
     pulse_obs_reset();
     expect_pass_failure(2, FAIL_OBS_RESET, "rst_obs_n during capture");
 
+    // The reset meets a cycle that pushes an observation sample at one of the two parities
+    for (int parity = 0; parity < 2; parity++) begin
+      note($sformatf("rst_obs_n while observation samples are stored, parity %0d", parity));
+      wait_instants(20);
+      start_pass(2, 24);
+      wait_step(2, 4000.0);
+      #600.0;
+      if (parity == 1) @(posedge clk_obs);
+      pulse_obs_reset();
+      expect_pass_failure(2, FAIL_OBS_RESET, "rst_obs_n while observation samples are stored");
+    end
+
     note("underflow during the capture");
     start_pass(0, 24);
     wait_step(2, 4000.0);
@@ -2639,9 +2651,66 @@ module dpd_tb;
       fail($sformatf("CONFIG read in the first cycle after rst_cfg_n returned %08h (%0d)", value, response));
     expect_reset_values("after rst_cfg_n");
     wait_instants(100);
+    cfg_reset_window_writes();
+    wait_instants(40);
     stream_stop();
     wait_drained();
     note($sformatf("%0d samples checked on the lanes", samples_checked));
+  endtask
+
+  // rst_cfg_n at successive points of a table window write
+  // The write may land or not, and nothing else in the window may change.
+  task automatic cfg_reset_window_writes();
+    logic [31:0] value;
+    logic [31:0] written;
+    logic [31:0] previous;
+    logic [1:0] response;
+    int entry;
+    int landed;
+    string pattern;
+    landed = 0;
+    pattern = "";
+    note("rst_cfg_n during table window writes");
+    for (int n = 0; n < 8; n++) begin
+      entry = 20 + 2 * n;
+      previous = random_word();
+      written = ~previous;
+      table_write(1, 0, entry, previous);
+      table_write(1, 0, entry + 1, previous ^ 32'h0F0F_0F0F);
+      table_write(1, 1, entry, previous ^ 32'hF0F0_F0F0);
+      fork
+        axi_write(table_address(1, 0, entry), written, 4'hF, response);
+        begin
+          repeat (n) @(posedge clk_cfg);
+          cfg_reset_assert();
+        end
+      join
+      while ($realtime < last_reset_time + 40.0) @(posedge clk_cfg);
+      #(0.03 * cfg_period);
+      cfg_reset_release();
+      repeat (2) @(posedge clk_cfg);
+
+      // Read the entry and its neighbours in the window
+      reg_read(table_address(1, 0, entry), value);
+      if (value === written) begin
+        landed++;
+        pattern = {pattern, "L"};
+        shadow_write(1, 0, entry, written);
+      end else if (value === previous) begin
+        pattern = {pattern, "-"};
+      end else begin
+        fail($sformatf("rst_cfg_n %0d during a table write: T0[%0d] reads %08h, expected %08h or %08h",
+                       n, entry, value, previous, written));
+      end
+      reg_read(table_address(1, 0, entry + 1), value);
+      if (value !== (previous ^ 32'h0F0F_0F0F))
+        fail($sformatf("rst_cfg_n %0d during a table write: T0[%0d] changed to %08h", n, entry + 1, value));
+      reg_read(table_address(1, 1, entry), value);
+      if (value !== (previous ^ 32'hF0F0_F0F0))
+        fail($sformatf("rst_cfg_n %0d during a table write: T1[%0d] changed to %08h", n, entry, value));
+    end
+    note($sformatf("%0d of 8 interrupted table writes landed (%s, rst_cfg_n one clk_cfg cycle later each time)",
+                   landed, pattern));
   endtask
 
   task automatic assert_all_resets(real offset_ns);
