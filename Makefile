@@ -31,6 +31,10 @@ bench-signoff:
 early:
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_ODB) --out $(BUILD)/signoff-early
 
+# Everything from the sources to GDS, the hand-off views, sign-off and the project's own checks
+signoff:
+	bash scripts/signoff.sh NUM_CORES=$(NUM_CORES)
+
 # Whole test sequence, as CI runs it
 test:
 	bash scripts/run_tests.sh

@@ -9,22 +9,8 @@ export DESIGN_NICKNAME = dpd
 # Run settings
 export OR_SEED = 1
 
-# Synthesis
-export VERILOG_FILES = $(sort $(wildcard $(DPD_ROOT)/rtl/*.sv))
-export SYNTH_HDL_FRONTEND = slang
-export SDC_FILE = $(DPD_ROOT)/constraints/dpd_flow.sdc
-export ABC_CLOCK_PERIOD_IN_PS = 892
-
-# The slow corner sets the mapping. Without the stock adder map and with LVT first, the datapath maps for
-# delay, and LVT also gives the flops and clock buffers. SLVT comes last and is used only by repair.
-export CORNER = WC
-export ASAP7_USE_VT = LVT RVT SLVT
-export ADDER_MAP_FILE =
-export SYNTH_ARGS = -noabc
-
-# Leave port aliases as assignments. Buffers for them would sit on the DAC data pins but not on the lane
-# clock pins, which share their launch cells.
-export SYNTH_INSBUF = 0
+# Synthesis settings, kept apart so that only they rerun synthesis
+include $(DPD_ROOT)/flow/synth.mk
 
 # SRAM macros
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_256x32.lef \
@@ -66,3 +52,14 @@ export POST_CTS_TCL = $(DPD_ROOT)/flow/cts_repair.tcl
 export FLOW_SDC = $(DPD_ROOT)/constraints/dpd_flow.sdc
 export HOLD_SLACK_MARGIN = 15
 export SETUP_SLACK_MARGIN = 0
+export PRE_CTS_TCL = $(DPD_ROOT)/flow/cts_prepare.tcl
+
+# SLVT clock buffers, and gated branches balanced by level against the free ones
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels \
+  -buf_list "BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4_ASAP7_75t_SL"
+
+# The clock muxes select the clock ahead of each reference pin, where the stock path reports never end.
+export SKIP_REPORT_METRICS = 1
+
+# Final report
+export PRE_FINAL_REPORT_TCL = $(DPD_ROOT)/flow/final_rc.tcl

@@ -1,12 +1,141 @@
-# Timing repair after the clock tree
+# Clock tree completion and timing repair
+
+set block [ord::get_db_block]
+
+# Keep the lane leaf buffers again
+foreach name $::lane_leaves {
+  [$block findInst $name] setDoNotTouch 1
+}
+
+# Hang each SRAM clock pin on the nearest register leaf of its tree
+# A leaf net is one driven by a buffer of the built tree that clocks registers directly. The SRAM then
+# sees the same insertion as the registers around it.
+proc clock_leaf_nets {root_net} {
+  set leaves {}
+  set pending [list $root_net]
+  while {[llength $pending] > 0} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set has_register 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match {BUF*} $master] || [string match {INV*} $master]} {
+        foreach out [$inst getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+            lappend pending [$out getNet]
+          }
+        }
+      } elseif {[$inst isBlock] == 0 && [string match {*DF*} $master]} {
+        set has_register 1
+      }
+    }
+    set driver [$net getFirstOutput]
+    if {$has_register && $driver ne "NULL" && [string match {BUF*} [[[$driver getInst] getMaster] getName]]} {
+      lappend leaves $net
+    }
+  }
+  return $leaves
+}
+
+set leaf_cache [dict create]
+foreach entry $::sram_clock_pins {
+  lassign $entry inst_name root_name
+  if {![dict exists $leaf_cache $root_name]} {
+    set root [$block findNet $root_name]
+    dict set leaf_cache $root_name [clock_leaf_nets $root]
+  }
+  set inst [$block findInst $inst_name]
+  set iterm [$inst findITerm clk]
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  set best ""
+  set best_distance 1e12
+  foreach net [dict get $leaf_cache $root_name] {
+    lassign [[[$net getFirstOutput] getInst] getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    utl::error FLW 932 "No register leaf of $root_name found for $inst_name."
+  }
+  $iterm connect $best
+  puts [format "clock tree: %s clk on %s, driver %.1f um away" $inst_name [$best getName] \
+    [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+}
 
 # Read the constraints again on the built tree
 # Port delays count from the mean clock arrival at the registers, which exists only once the tree is built.
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 estimate_parasitics -placement
+report_clock_skew -setup
+report_clock_skew -hold
+
+# Balance clk_cfg to clk_core at the crossing registers
+# The two clocks are timed together, so clk_cfg's smaller tree is delayed at its root until its mean
+# arrival at the registers of the crossings matches clk_core's there.
+proc crossing_offset {} {
+  # Hold test_mode low, since scan_clk reaches the same pins in the flow's constraints
+  set_case_analysis 0 [get_ports test_mode]
+  set launch {}
+  set capture {}
+  foreach {from to} {clk_cfg clk_core clk_core clk_cfg} {
+    set path_ends [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -group_path_count 100000 \
+      -endpoint_path_count 1]
+    foreach path_end $path_ends {
+      dict set launch [get_full_name [get_property $path_end startpoint]] $from
+      dict set capture [get_full_name [get_property $path_end endpoint_clock_pin]] $to
+    }
+  }
+  set sums {clk_core 0.0 clk_cfg 0.0}
+  set counts {clk_core 0 clk_cfg 0}
+  foreach pins [list $launch $capture] {
+    dict for {name clock} $pins {
+      set pin [get_pins $name]
+      if {[get_property $pin is_register_clock] != 1} {
+        continue
+      }
+      dict set sums $clock [expr {[dict get $sums $clock] + [get_property $pin arrival_max_rise]}]
+      dict incr counts $clock
+    }
+  }
+  foreach clock {clk_core clk_cfg} {
+    if {[dict get $counts $clock] == 0} {
+      utl::error FLW 933 "No crossing register found on $clock."
+    }
+  }
+  unset_case_analysis [get_ports test_mode]
+  set core [expr {[dict get $sums clk_core] / [dict get $counts clk_core]}]
+  set cfg [expr {[dict get $sums clk_cfg] / [dict get $counts clk_cfg]}]
+  puts [format "clock balance: clk_core %.1f ps at %d registers, clk_cfg %.1f ps at %d registers" \
+    $core [dict get $counts clk_core] $cfg [dict get $counts clk_cfg]]
+  return [expr {$core - $cfg}]
+}
+
+set cfg_root [[[$block findInst u_cfg_clock_mux.u_mux] findITerm Y] getNet]
+set offset [crossing_offset]
+set added 0
+while {$offset > 10.0 && $added < 40} {
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [get_nets [$cfg_root getName]] \
+    -buffer_name clk_cfg_delay_$added -net_name clk_cfg_delay_$added
+  incr added
+  estimate_parasitics -placement
+  set offset [crossing_offset]
+}
+puts [format "clock balance: %d delay buffers on clk_cfg, clk_core later by %.1f ps" $added $offset]
+if {abs($offset) > 30.0} {
+  utl::warn FLW 934 [format "clk_cfg is %.1f ps off clk_core at the crossing registers." $offset]
+}
 
 # Repair setup and hold, then legalize
 repair_timing_helper
 detailed_placement
 estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min

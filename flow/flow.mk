@@ -10,8 +10,10 @@ PLACED_ODB ?= $(FLOW_RESULTS)/3_3_place_gp.odb
 # no scan twin, and SDF* and ICG* enter only by the scan script and the clock-gate wrapper.
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
 
+# The platform also sets SET_RC_TCL with '='. The project's copy estimates clock wires on M5.
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/config.mk) \
-       WORK_HOME=$(FLOW_WORK) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(FLOW_DONT_USE)'
+       WORK_HOME=$(FLOW_WORK) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(FLOW_DONT_USE)' \
+       SET_RC_TCL=$(abspath flow/set_rc.tcl)
 OPENROAD_CHECK = openroad -no_init -no_splash -exit
 
 ASAP7_LEF := $(FLOW_HOME)/platforms/asap7/lef
@@ -20,15 +22,21 @@ CELL_LEFS := $(ASAP7_LEF)/asap7sc7p5t_28_L_1x_220121a.lef $(ASAP7_LEF)/asap7sc7p
 MACRO_LEFS := $(ASAP7_LEF)/fakeram7_256x32.lef $(ASAP7_LEF)/fakeram_256x64.lef
 CONSTRAINTS := constraints/dpd_flow.sdc constraints/dpd_func.sdc
 
-.PHONY: synth floorplan place ci-flow check-flow check-floorplan report-place flow-clean
+.PHONY: synth floorplan place cts grt route final gds handoff ci-flow check-flow check-floorplan report-place flow-clean
 
 synth: $(FLOW_RESULTS)/1_synth.odb
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb
 place: $(FLOW_RESULTS)/3_place.odb
+cts: $(FLOW_RESULTS)/4_cts.odb
+grt: $(FLOW_RESULTS)/5_1_grt.odb
+route: $(FLOW_RESULTS)/5_route.odb
+final: $(FLOW_RESULTS)/6_final.odb
+gds: $(FLOW_RESULTS)/6_final.gds
 
 # Synthesis
 # The stock synth target also reruns Yosys when the constraints change, so the steps are called directly.
-$(FLOW_RESULTS)/1_synth.odb: $(wildcard rtl/*.sv) flow/config.mk
+# Only the RTL and the synthesis settings rerun it.
+$(FLOW_RESULTS)/1_synth.odb: $(wildcard rtl/*.sv) flow/synth.mk
 	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
 
 # Floorplan parameters
@@ -53,6 +61,37 @@ $(FLOW_RESULTS)/3_3_place_gp.odb: $(FLOW_RESULTS)/2_floorplan.odb flow/scan_stit
 $(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/3_3_place_gp.odb flow/connect_supplies.tcl
 	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
+# Clock trees with timing repair in the hook
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb flow/cts_prepare.tcl flow/cts_repair.tcl flow/set_rc.tcl
+	$(ORFS) do-4_1_cts do-4_cts
+
+# Global route with repair and antennas, then detailed route and fill cells
+$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb
+	$(ORFS) do-5_1_grt
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# Metal fill, final report and netlist
+$(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_route.odb
+	$(ORFS) do-finish
+
+# Layout stream
+$(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.odb
+	$(ORFS) do-gds
+
+# Hand-off views: layout, abstract, timing views and parasitics for each corner, netlist, constraints
+HANDOFF_DIR := $(abspath $(BUILD)/handoff)
+handoff: $(FLOW_RESULTS)/6_final.gds
+	mkdir -p $(HANDOFF_DIR)
+	for corner in slow fast; do \
+	  $(ORFS) run RUN_SCRIPT=$(abspath flow/handoff.tcl) RUN_LOG_NAME_STEM=handoff_$$corner CORNERS=$$corner \
+	    HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_SDC=$(abspath constraints/dpd_func.sdc) || exit 1; \
+	done
+	cp $(FLOW_RESULTS)/6_final.gds $(HANDOFF_DIR)/dpd.gds
+	cp $(FLOW_RESULTS)/6_final.v $(HANDOFF_DIR)/dpd.v
+	cp constraints/dpd_func.sdc constraints/dpd_shift.sdc $(HANDOFF_DIR)/
+	ls -l $(HANDOFF_DIR)
+
 # Checks on the globally placed design, once for each set of constraints
 # The checks look for paths, not slack, so the slow corner alone is read.
 check-flow: $(FLOW_RESULTS)/3_3_place_gp.odb
@@ -67,6 +106,11 @@ ci-flow: check-flow
 
 # Cell counts and worst paths of the legalized placement, in functional mode
 report-place: $(FLOW_RESULTS)/3_place.odb
+cts: $(FLOW_RESULTS)/4_cts.odb
+grt: $(FLOW_RESULTS)/5_1_grt.odb
+route: $(FLOW_RESULTS)/5_route.odb
+final: $(FLOW_RESULTS)/6_final.odb
+gds: $(FLOW_RESULTS)/6_final.gds
 	for corner in slow fast; do \
 	  $(ORFS) run RUN_SCRIPT=$(abspath flow/report_placed.tcl) RUN_LOG_NAME_STEM=report_placed_$$corner \
 	    REPORT_ODB=$< REPORT_SDC=$(abspath constraints/dpd_func.sdc) CORNERS=$$corner || exit 1; \

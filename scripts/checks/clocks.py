@@ -29,6 +29,8 @@ def main():
     parser.add_argument("--corners", nargs="+", default=["slow", "fast"])
     parser.add_argument("--skew", type=float, default=80.0, help="clk_core skew limit in ps")
     parser.add_argument("--insertion", type=float, default=350.0, help="insertion delay limit in ps")
+    parser.add_argument("--balance", type=float, default=30.0,
+                        help="largest difference in ps between the mean clk_core and clk_cfg arrivals at their crossing registers")
     parser.add_argument("--leaf-sinks", type=int, default=100,
                         help="most sinks on one clock net that still counts as a built tree")
     args = parser.parse_args()
@@ -50,6 +52,7 @@ def main():
         # Collect the sinks
         sinks = {}
         nets = {}
+        crossing = {"clk_core": [], "clk_cfg": []}
         registers = 0
         functional = 0
         for line in lines:
@@ -59,6 +62,8 @@ def main():
                 sinks.setdefault(clock, []).append((late, early, edge, pin))
                 nets.setdefault(clock, {}).setdefault(net, 0)
                 nets[clock][net] += 1
+            elif words[0] == "crossing":
+                crossing[words[1]].append(float(words[2]))
             elif words[0] == "noarrival":
                 failures.append(f"{corner}: no clock arrival at {words[3]} ({words[1]})")
             elif words[0] == "registers:":
@@ -97,6 +102,18 @@ def main():
                 earliest = min(entries)
                 failures.append(f"{corner}: clk_core skew {skew:.1f} ps between {earliest[3]} and {latest[3]}, "
                                 f"limit {args.skew:.0f} ps")
+
+        # Judge the balance of clk_cfg against clk_core at their crossings
+        if not crossing["clk_core"] or not crossing["clk_cfg"]:
+            failures.append(f"{corner}: no crossing register found between clk_core and clk_cfg")
+        else:
+            core = sum(crossing["clk_core"]) / len(crossing["clk_core"])
+            cfg = sum(crossing["clk_cfg"]) / len(crossing["clk_cfg"])
+            log(f"{corner}: crossing registers: clk_core mean {core:.1f} ps at {len(crossing['clk_core'])}, "
+                f"clk_cfg mean {cfg:.1f} ps at {len(crossing['clk_cfg'])}, difference {core - cfg:+.1f} ps")
+            if abs(core - cfg) > args.balance:
+                failures.append(f"{corner}: clk_cfg is {core - cfg:+.1f} ps off clk_core at the crossing registers, "
+                                f"limit {args.balance:.0f} ps")
 
     # Give the verdict
     if estimate:

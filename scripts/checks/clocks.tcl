@@ -39,6 +39,23 @@ foreach clock {clk_core clk_cfg clk_tx clk_obs} {
   }
 }
 
+# Report the registers of the clk_core and clk_cfg crossings
+# Each crossing register is the launch or capture register of a path between the two clocks.
+set crossing {}
+foreach {from to} {clk_cfg clk_core clk_core clk_cfg} {
+  foreach path_end [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -group_path_count 100000 \
+      -endpoint_path_count 1] {
+    dict set crossing [get_full_name [get_property $path_end startpoint]] $from
+    dict set crossing [get_full_name [get_property $path_end endpoint_clock_pin]] $to
+  }
+}
+dict for {name clock} $crossing {
+  set pin [get_pins $name]
+  if {[get_property $pin is_register_clock] == 1} {
+    puts [format "crossing %s %.2f %s" $clock [get_property $pin arrival_max_rise] $name]
+  }
+}
+
 # Count registers that no functional clock reaches
 set registers [llength [all_registers -clock_pins]]
 puts "registers: $registers register clock pins, [expr {$counted - [llength $sram_pins]}] on a functional clock"

@@ -1,0 +1,51 @@
+# Clock tree preparation
+
+set block [ord::get_db_block]
+
+# Take the SRAM clock pins off the root net
+# The tree builder would put the SRAMs on a macro tree of their own, clocked well before the registers
+# that feed them. The pins join the register tree again after it is built.
+set ::sram_clock_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set iterm [$inst findITerm clk]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    utl::error FLW 930 "SRAM [$inst getName] has no clock net."
+  }
+  lappend ::sram_clock_pins [list [$inst getName] [$net getName]]
+  $iterm disconnect
+}
+puts "clock tree: [llength $::sram_clock_pins] SRAM clock pins taken off their root net"
+
+# Release the lane leaf buffers
+# Each lane's leaf buffer is part of the clk_tx tree, and the tree builder cannot build below a kept cell.
+set ::lane_leaves {}
+foreach inst [$block getInsts] {
+  if {[string match {u_lanes.u_launch_lane?_leaf} [$inst getName]]} {
+    $inst setDoNotTouch 0
+    lappend ::lane_leaves [$inst getName]
+  }
+}
+if {[llength $::lane_leaves] != 4} {
+  utl::error FLW 931 "Found [llength $::lane_leaves] lane leaf buffers, expected 4."
+}
+
+# Speed up the root muxes and the clock gates
+# The kit cells are instantiated in the RTL at their smallest RVT size. In the tree, the root mux and each
+# gate drive a whole branch, so they take the SLVT flavour, and each gate the drive of four.
+set db [ord::get_db]
+set swapped 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {$master eq "AO22x2_ASAP7_75t_R" && [string match {u_*_clock_mux.*} [$inst getName]]} {
+    $inst swapMaster [$db findMaster AO22x2_ASAP7_75t_SL]
+    incr swapped
+  } elseif {$master eq "ICGx1_ASAP7_75t_R"} {
+    $inst swapMaster [$db findMaster ICGx4_ASAP7_75t_SL]
+    incr swapped
+  }
+}
+puts "clock tree: $swapped root muxes and clock gates resized"
