@@ -174,10 +174,10 @@ def read_statement(netlist, statement):
         return
 
     # Cell instances
+    if len(statement) < 4 or statement[2] != "(":
+        raise TraceError(f"unparsed statement: {' '.join(statement[:8])}")
     cell = keyword
     name = statement[1].rstrip()
-    if statement[2] != "(":
-        raise TraceError(f"unparsed statement: {' '.join(statement[:8])}")
     pins = {}
     position = 3
     while statement[position] != ")":
@@ -371,14 +371,18 @@ def main():
                 continue
             domains = set()
             edges = []
+            unclocked = []
             for member in members:
                 roots, clock_inversions = graph.clock_roots(member)
                 if "scan_clk" not in roots or len(clock_inversions) != 1:
-                    failures.append(f"chain {index}: {member} is not clocked by scan_clk through a root mux")
+                    unclocked.append(member)
                     continue
                 domains.update(roots - {"scan_clk"})
                 falling = graph.netlist.cells[member].startswith("SDFL") != (clock_inversions == {1})
                 edges.append("F" if falling else "R")
+            if unclocked:
+                failures.append(f"chain {index} has flops that do not take scan_clk through a root mux "
+                                f"({len(unclocked)}, for example {unclocked[0]})")
             domain = "+".join(sorted(domains)) or "none"
             order = "".join(edges)
             if "RF" in order:
