@@ -74,18 +74,18 @@ def main():
     try:
         with open(args.design, encoding="utf-8") as handle:
             design = json.load(handle)
-        rtl_files = {os.path.normpath(name) for name in design["files"] if name.startswith("rtl/")}
+        rtl_files = {os.path.normpath(name) for name in design["files"]}
     except (OSError, ValueError, KeyError) as error:
         fail(f"cannot read the RTL file list from {args.design}: {error}")
     if not rtl_files:
-        fail(f"{args.design} names no file under rtl/")
+        fail(f"{args.design} names no RTL file")
     if not os.path.isfile(args.data):
         fail(f"{args.data} not found")
 
     points, other_files = read_points(args.data, rtl_files)
     if not points:
-        fail(f"{args.data} holds no coverage point of rtl/")
-    print(f"coverage: {len(points)} points in rtl/, {len(other_files)} other files left out (sim/, tb/, kit cells)")
+        fail(f"{args.data} holds no coverage point of the RTL")
+    print(f"coverage: {len(points)} points in the RTL, {len(other_files)} other files left out (sim/, tb/, kit cells)")
     counted = {source for source, *_ in points}
     empty = sorted(os.path.basename(name) for name in rtl_files - counted)
     if empty:
