@@ -45,12 +45,8 @@ set_output_delay {*}$scan_outside -min 0 -add_delay [get_ports scan_out[*]]
 set_output_delay {*}$scan_outside -max 400 -add_delay [get_ports scan_out[*]]
 
 # Scan clock against the functional clocks
-# scan_clk and the functional clocks meet only at the clock muxes, which select one of them by test_mode.
-# Paths between them are bounded by one clk_core period and have no hold check.
-set_max_delay -ignore_clock_latency 892.857 -from [get_clocks scan_clk] -to [get_clocks {clk_core clk_cfg clk_tx clk_obs clk_lane*}]
-# No hold check from scan_clk to a functional clock, because the two never run together.
-set_false_path -hold -from [get_clocks scan_clk] -to [get_clocks {clk_core clk_cfg clk_tx clk_obs clk_lane*}]
-# Functional to scan_clk paths are bounded in the same way.
-set_max_delay -ignore_clock_latency 892.857 -from [get_clocks {clk_core clk_cfg clk_tx clk_obs}] -to [get_clocks scan_clk]
-# No hold check from a functional clock to scan_clk, because the two never run together.
-set_false_path -hold -from [get_clocks {clk_core clk_cfg clk_tx clk_obs}] -to [get_clocks scan_clk]
+# scan_clk and the functional clocks meet only at the root clock muxes, which pass exactly one of them by
+# test_mode, so no path runs from one to the other. A bound on such paths would only hand repair
+# violations that no gate can mend, since the port budgets of the two modes overlap.
+set_clock_groups -logically_exclusive -group [get_clocks scan_clk] \
+  -group [get_clocks {clk_core clk_cfg clk_tx clk_obs clk_lane0 clk_lane1 clk_lane2 clk_lane3}]

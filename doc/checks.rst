@@ -36,6 +36,14 @@ out, fails.
      - worst data-to-clock offset of each DAC lane at the pins, per corner and clock edge
      - ±120 ps
      - ``6_final.odb``
+   * - scan-sim
+     - every scan chain of the gate netlist, traced and shifted in simulation
+     - each chain returns the pattern after exactly its length
+     - ``6_final.v``
+   * - coverage
+     - line and branch coverage of the RTL over every testbench run
+     - at least 90% of each
+     - the RTL in ``design.json``
 
 The databases are the flow's stage results in
 ``build/flow/results/asap7/dpd/base``. You can point a check at another stage
@@ -45,7 +53,10 @@ with its make variable, for example::
     make check-slvt SLVT_INPUT=build/flow/results/asap7/dpd/base/1_2_yosys.v
 
 The scripts, their variables and the bad inputs on which each was seen to fail
-are listed in ``scripts/checks/README.rst`` and ``tests/fourstate/README.rst``.
+are listed in ``scripts/checks/README.rst``, ``tests/fourstate/README.rst``,
+``tests/scan/README.rst`` and ``scripts/coverage/README.rst``. ``make signoff``
+builds the block from the sources to GDS and the hand-off views, runs sign-off
+and then every check above, with the latency bench of the datapath.
 
 Four-state simulation
 ---------------------
@@ -85,8 +96,11 @@ every register of each clock, and at the SRAM clock pins for clk_core, from
 the clock port. A falling-edge register is measured on the falling edge. For
 each clock and corner it prints the number of sinks and the minimum, mean and
 maximum late arrival. The skew is the spread of the late arrivals, and the
-insertion delay is the largest late arrival. clk_cfg is printed for
-comparison with clk_core and is not judged. The check fails on a database
+insertion delay is the largest late arrival. clk_cfg is not judged on its
+own. Instead the check takes the launch and capture registers of every path
+between clk_core and clk_cfg, and the mean clk_cfg arrival at them must lie
+within 30 ps of the mean clk_core arrival, because the two clocks are timed
+together. The check fails on a database
 without a built tree, which it recognizes by more than 100 sinks on one clock
 net, and when a clock has no sink or a register has no functional clock.
 
