@@ -16,10 +16,6 @@ module dpd_cordic_stage #(
   logic signed [Y_WIDTH-1:0] y_start;
   logic signed [17:0]        x_first;
   logic signed [Y_WIDTH-1:0] y_first;
-  logic signed [17:0]        x_clockwise;
-  logic signed [Y_WIDTH-1:0] y_clockwise;
-  logic signed [17:0]        x_anticlockwise;
-  logic signed [Y_WIDTH-1:0] y_anticlockwise;
   logic signed [17:0]        x_second;
   logic signed [Y_WIDTH-1:0] y_second;
 
@@ -41,21 +37,12 @@ module dpd_cordic_stage #(
     end
   endfunction
 
-  // Apply the first micro-rotation
+  // Apply two micro-rotations
   // negative_in is a copy of the sign of y_in in a flop of its own, which
   // keeps the wide fanout of the first direction off the data flop.
   assign y_start = y_in[Y_WIDTH-1:0];
   assign {x_first, y_first} = rotate(x_in, y_start, negative_in, SHIFT);
-
-  // Apply the second micro-rotation both ways
-  // Both directions are summed in parallel and the sign of y_first picks one
-  // afterwards, to keep its buffered fanout out of the second carry chain.
-  assign {x_clockwise, y_clockwise} = rotate(x_first, y_first, 1'b0, SHIFT + 1);
-  assign {x_anticlockwise, y_anticlockwise} = rotate(x_first, y_first, 1'b1, SHIFT + 1);
-
-  // Select by the sign of y_first
-  assign x_second = y_first[Y_WIDTH-1] ? x_anticlockwise : x_clockwise;
-  assign y_second = y_first[Y_WIDTH-1] ? y_anticlockwise : y_clockwise;
+  assign {x_second, y_second} = rotate(x_first, y_first, y_first[Y_WIDTH-1], SHIFT + 1);
 
   always_ff @(posedge clk) begin
     x_out <= x_second;
