@@ -42,6 +42,7 @@ proc clock_leaf_nets {root_net} {
 }
 
 set leaf_cache [dict create]
+set branches [dict create]
 foreach entry $::sram_clock_pins {
   lassign $entry inst_name root_name
   if {![dict exists $leaf_cache $root_name]} {
@@ -64,9 +65,31 @@ foreach entry $::sram_clock_pins {
   if {$best eq ""} {
     utl::error FLW 932 "No register leaf of $root_name found for $inst_name."
   }
-  $iterm connect $best
-  puts [format "clock tree: %s clk on %s, driver %.1f um away" $inst_name [$best getName] \
-    [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+  set leaf_driver [[$best getFirstOutput] getInst]
+  set parent [[$leaf_driver findITerm A] getNet]
+  $iterm connect $parent
+  dict lappend branches [$parent getName] "$inst_name/clk"
+}
+
+# Give the SRAMs of each branch a leaf buffer of their own
+# An SRAM clock pin loads a leaf as much as several registers, so it hangs one level up, behind its own
+# buffer, and arrives with the registers of the leaf beside it.
+set count 0
+dict for {parent pins} $branches {
+  set sum_x 0
+  set sum_y 0
+  foreach pin $pins {
+    lassign [[[$block findInst [file dirname $pin]] findITerm clk] getAvgXY] found x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set dbu [$block getDbUnitsPerMicron]
+  set x [expr {$sum_x / double([llength $pins]) / $dbu}]
+  set y [expr {$sum_y / double([llength $pins]) / $dbu}]
+  insert_buffer -buffer_cell BUFx12f_ASAP7_75t_SL -net [get_nets $parent] -load_pins [get_pins $pins] \
+    -location [list $x $y] -buffer_name clkbuf_sram_$count -net_name clknet_sram_$count
+  puts "clock tree: [join $pins {, }] behind clkbuf_sram_$count on $parent"
+  incr count
 }
 
 # Read the constraints again on the built tree
@@ -79,7 +102,8 @@ report_clock_skew -hold
 
 # Balance clk_cfg to clk_core at the crossing registers
 # The two clocks are timed together, so clk_cfg's smaller tree is delayed at its root until its mean
-# arrival at the registers of the crossings matches clk_core's there.
+# arrival at the registers of the crossings matches clk_core's there. SLVT buffers keep the match at the
+# fast corner too, since the tree is built of them.
 proc crossing_offset {} {
   # Hold test_mode low, since scan_clk reaches the same pins in the flow's constraints
   set_case_analysis 0 [get_ports test_mode]
@@ -121,8 +145,8 @@ proc crossing_offset {} {
 set cfg_root [[[$block findInst u_cfg_clock_mux.u_mux] findITerm Y] getNet]
 set offset [crossing_offset]
 set added 0
-while {$offset > 10.0 && $added < 40} {
-  insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [get_nets [$cfg_root getName]] \
+while {$offset > 8.0 && $added < 60} {
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_SL -net [get_nets [$cfg_root getName]] \
     -buffer_name clk_cfg_delay_$added -net_name clk_cfg_delay_$added
   incr added
   estimate_parasitics -placement
