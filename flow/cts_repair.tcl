@@ -71,6 +71,9 @@ foreach entry $::sram_clock_pins {
   dict lappend branches [$parent getName] "$inst_name/clk"
 }
 
+# Update the estimate, which the buffer insertion below checks against the netlist
+estimate_parasitics -placement
+
 # Give the SRAMs of each branch a leaf buffer of their own
 # An SRAM clock pin loads a leaf as much as several registers, so it hangs one level up, behind its own
 # buffer, and arrives with the registers of the leaf beside it.
@@ -163,3 +166,6 @@ detailed_placement
 estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
+
+# Connect the supplies of the buffers added here
+global_connect
