@@ -50,3 +50,14 @@ set_output_delay {*}$scan_outside -max 400 -add_delay [get_ports scan_out[*]]
 # violations that no gate can mend, since the port budgets of the two modes overlap.
 set_clock_groups -logically_exclusive -group [get_clocks scan_clk] \
   -group [get_clocks {clk_core clk_cfg clk_tx clk_obs clk_lane0 clk_lane1 clk_lane2 clk_lane3}]
+
+# Capture on scan_clk
+# With scan_en free, scan_clk also times every functional D input, which only a capture cycle on scan_clk
+# would use. That mode is not a target, and across domains whose trees differ by 100 ps or more its hold
+# checks filled crossing paths with buffers that then broke clk_core setup. After the tree, repair
+# therefore leaves hold on scan_clk to the scan inputs, the enables and the plain flops. In shift, scan_en
+# selects SI on every scan flop, which the shift constraints hold by case analysis.
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set scan_data_pins [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*"] -filter "lib_pin_name == D"]
+  set_false_path -hold -from [get_clocks scan_clk] -to $scan_data_pins
+}
