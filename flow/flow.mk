@@ -106,11 +106,6 @@ ci-flow: check-flow
 
 # Cell counts and worst paths of the legalized placement, in functional mode
 report-place: $(FLOW_RESULTS)/3_place.odb
-cts: $(FLOW_RESULTS)/4_cts.odb
-grt: $(FLOW_RESULTS)/5_1_grt.odb
-route: $(FLOW_RESULTS)/5_route.odb
-final: $(FLOW_RESULTS)/6_final.odb
-gds: $(FLOW_RESULTS)/6_final.gds
 	for corner in slow fast; do \
 	  $(ORFS) run RUN_SCRIPT=$(abspath flow/report_placed.tcl) RUN_LOG_NAME_STEM=report_placed_$$corner \
 	    REPORT_ODB=$< REPORT_SDC=$(abspath constraints/dpd_func.sdc) CORNERS=$$corner || exit 1; \
