@@ -76,21 +76,17 @@ estimate_parasitics -placement
 
 # Give the SRAMs of each branch a leaf buffer of their own
 # An SRAM clock pin loads a leaf as much as several registers, so it hangs one level up, behind its own
-# buffer, and arrives with the registers of the leaf beside it.
+# buffer, and arrives with the registers of the leaf beside it. The buffer stands beside the branch's
+# driver, so the long wire to the SRAM row hangs on the new buffer and not on the branch, where it slowed
+# every leaf of the branch by about 170 ps in run r07.
 set count 0
+set dbu [$block getDbUnitsPerMicron]
 dict for {parent pins} $branches {
-  set sum_x 0
-  set sum_y 0
-  foreach pin $pins {
-    lassign [[[$block findInst [file dirname $pin]] findITerm clk] getAvgXY] found x y
-    incr sum_x $x
-    incr sum_y $y
-  }
-  set dbu [$block getDbUnitsPerMicron]
-  set x [expr {$sum_x / double([llength $pins]) / $dbu}]
-  set y [expr {$sum_y / double([llength $pins]) / $dbu}]
+  set driver [[[$block findNet $parent] getFirstOutput] getInst]
+  lassign [$driver getLocation] x y
   insert_buffer -buffer_cell BUFx12f_ASAP7_75t_SL -net [get_nets $parent] -load_pins [get_pins $pins] \
-    -location [list $x $y] -buffer_name clkbuf_sram_$count -net_name clknet_sram_$count
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+    -buffer_name clkbuf_sram_$count -net_name clknet_sram_$count
   puts "clock tree: [join $pins {, }] behind clkbuf_sram_$count on $parent"
   incr count
 }
