@@ -4,8 +4,10 @@ Runs
 Every run that decided something has a record beside this table. Setup and
 hold are the worst slack of clk_core at the slow and fast corner in functional
 mode, from the project's placed-design report (``make report-place``, ideal
-clocks, placement parasitics). Overflow is the global placer's final density
-overflow.
+clocks, placement parasitics) up to r05. From r06 on, the figures after the
+clock tree are the flow's own worst slack in its combined constraints, at the
+stage named. Overflow is the global placer's final density overflow up to r05
+and the global router's from r06.
 
 .. list-table::
    :header-rows: 1
@@ -55,3 +57,21 @@ overflow.
      - 0.195 at the last iteration
      - not routed
      - 7,553.6 cells, 4,213.4 macros
+   * - r06
+     - 0aa9f7d placement, tree at 7b7f531
+     - detailed routing, stopped in its fourth iteration
+     - -62.2 (tree stage, flow constraints)
+     - not recorded
+     - +13.1 (flow margin 15)
+     - 0 at global routing
+     - 1,622 after the third iteration
+     - not recorded
+   * - r07
+     - d1fd3ff clean through placement, tree at 3fec42f
+     - detailed routing (running at this record)
+     - -69.1 placed; -0.66 at the tree stage (flow constraints)
+     - not recorded
+     - +11.0 at the tree stage (flow margin 15)
+     - 0 at global routing
+     - 2,436 after the second iteration
+     - 7,593.9 cells placed, 4,213.4 macros
