@@ -461,10 +461,15 @@ so the crossing's delay stays bounded.
 clk_core
 --------
 
-clk_core enters at the north centre and drives one tree, with SLVT clock
-buffers and the trunk on M5 to M7 with a double-width rule. The SRAM clock pins
-join the register tree. The targets are a skew of 80 ps and an insertion delay
-of 350 ps at SS. A stock RVT tree of this size reaches about 480 ps, so the
+clk_core enters at the north centre and drives one tree of SLVT clock buffers
+(BUFx12f, BUFx8 and BUFx4), built with the clock wires estimated on M5. The
+root multiplexer is resized to SLVT and every clock gate to ICGx4 SLVT before
+the tree is built, because each drives a whole branch, and the tree builder
+balances the gated branches against the free ones by level. The SRAM clock
+pins are taken off the root before the tree is built, so that the builder does
+not give them a macro tree of their own, and are then hung one level above
+the register leaf nearest to them, behind a leaf buffer of their own. The
+targets are a skew of 80 ps and an insertion delay of 350 ps at SS. The
 insertion delay is budgeted by stage:
 
 .. list-table::
@@ -472,26 +477,31 @@ insertion delay is budgeted by stage:
 
    * - Stage
      - Budget
-     - Measured
+     - Run r07, SS, placement estimate, one late path
    * - pin and root multiplexer
      - 50 ps
-     - to be measured
+     - 92 ps (48 ps at the pin with the specified driver, 44 ps in the multiplexer)
    * - trunk from the north-centre pin to the region drivers
      - 100 ps
-     - to be measured
+     - 110 ps, of which 78 ps are five delay buffers that balance the gated branches
    * - tree to the leaves, SRAM clock pins included
      - 170 ps
-     - to be measured
+     - 192 ps on the path read, to a sink at 393.9 ps
    * - margin
      - 30 ps
      -
    * - total
      - 350 ps
-     - to be measured
+     - 322.7 to 567.1 ps (one branch slowed by the wire to an SRAM leaf buffer)
 
-clk_cfg's tree is built to clk_core's insertion delay at the crossing
-registers, within 30 ps, since the two clocks are timed together and the
-difference adds directly to the skew of every crossing path.
+The budget is missed in the first full pass. Routed figures are to be measured.
+
+clk_cfg's tree is delayed at its root by SLVT buffers until its mean arrival at
+the registers of the clk_core crossings matches clk_core's mean arrival there,
+within 30 ps, since the two clocks are timed together and the difference adds
+directly to the skew of every crossing path. In run r07 this took 13 buffers
+and left clk_cfg 1.5 ps early at SS and 24.8 ps late at FF (placement
+estimate).
 
 clk_tx and the lanes
 --------------------
