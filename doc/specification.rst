@@ -509,7 +509,7 @@ clk_tx and the lanes
 clk_tx enters at the south centre. After the root multiplexer, one leaf buffer
 for each lane drives that lane's 18 launch flops and nothing else, and another
 branch feeds the FIFO read sides and the lane reader. The insertion delay is at
-most 350 ps (to be measured).
+most 350 ps. In run r07 it is 180.8 to 212.0 ps at SS (placement estimate).
 
 Every DAC pin, data and clock alike, is driven by a rising-edge flop and a
 falling-edge flop on the lane's leaf, an XOR2 of their outputs and an output
@@ -544,7 +544,10 @@ after the root multiplexer, 100 to 200 ps from the pin. This leaves a hold
 slack of 150 to 250 ps plus d - t_hold and a setup slack of at least 450 ps
 minus d and t_setup. The
 FIFO write side follows on later branches. The insertion delay is at most
-350 ps (to be measured).
+350 ps. In run r07 the tree builder did not give the capture flops a branch of
+their own: every clk_obs sink arrives between 239.4 and 282.0 ps at SS
+(placement estimate), which leaves a hold slack of at least 68 ps plus
+d - t_hold at the capture flops. Moving them to the first branch is open.
 
 Scan
 ====
