@@ -146,7 +146,7 @@ set offset [crossing_offset]
 set added 0
 while {$offset > 8.0 && $added < 60} {
   insert_buffer -buffer_cell BUFx2_ASAP7_75t_SL -net [get_nets [$cfg_root getName]] \
-    -buffer_name clk_cfg_delay_$added -net_name clk_cfg_delay_$added
+    -buffer_name clk_cfg_delay_$added -net_name clknet_cfg_delay_$added
   incr added
   estimate_parasitics -placement
   set offset [crossing_offset]

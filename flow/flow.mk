@@ -71,9 +71,10 @@ $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-# Metal fill, final report and netlist
-$(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_route.odb
+# Metal fill, final report and netlist, then the ECO on net names
+$(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_route.odb flow/eco_names.tcl
 	$(ORFS) do-finish
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/eco_names.tcl) RUN_LOG_NAME_STEM=6_eco_names
 
 # Layout stream
 $(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.odb
