@@ -121,8 +121,11 @@ Tie test_mode and scan_en to 0 in functional operation. With test_mode at 1,
 every clock root of the block selects scan_clk, the reset synchronizers are
 bypassed, and scan_en shifts eight chains from scan_in[N] to scan_out[N] at up
 to 100 MHz. Chains 0 to 4 hold the clk_core flops, and chains 5, 6 and 7 the
-clk_cfg, clk_tx and clk_obs flops. The chain lengths are given with the
-hand-off (to be measured). At-speed capture is not supported.
+clk_cfg, clk_tx and clk_obs flops. In the hand-off of run r07 chains 0 to 3
+hold 1,252 flops, chain 4 holds 1,253, and chains 5, 6 and 7 hold 301, 361 and
+370. Each scan flop has only an inverting output, so a chain inverts at every
+flop, and ``make scan-sim`` traces the parity of each chain. At-speed capture
+is not supported.
 
 Hand-off views
 --------------

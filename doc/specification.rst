@@ -259,7 +259,9 @@ captured observation sample can vary by one sample. The programmed OBS_DELAY
 covers the converter and analog path, and the offset search over -1, 0 and +1
 absorbs the uncertainty of the crossing.
 
-The duration of a pass is to be measured by the testbench's learning-pass run.
+The testbench's learning runs print the duration of a pass as 29,986 ns
+(learn_unity) and 30,798 ns (learn_saturate), figures that sign-off's bench
+records.
 
 Resets
 ======
@@ -494,7 +496,12 @@ insertion delay is budgeted by stage:
      - 350 ps
      - 322.7 to 567.1 ps (one branch slowed by the wire to an SRAM leaf buffer)
 
-The budget is missed in the first full pass. Routed figures are to be measured.
+The budget is missed in the first full pass. On the routed block of run r07,
+with the sign-off SPEF, clk_core's sinks arrive between 266.2 and 526.1 ps at
+SS (skew 259.9 ps); every late sink hangs on the one branch slowed by the
+wire to an SRAM leaf buffer. clk_cfg ends 47.3 ps later than clk_core at the
+crossings at SS, because the balance was set on the placement estimate and
+the routed clk_core tree came out faster.
 
 clk_cfg's tree is delayed at its root by SLVT buffers until its mean arrival at
 the registers of the clk_core crossings matches clk_core's mean arrival there,
@@ -570,7 +577,9 @@ from scan_in[N] to scan_out[N]:
    * - 7
      - clk_obs
 
-The chains of one domain are balanced in length (to be measured). No chain ends
+The chains of one domain are balanced in length: in run r07 the five clk_core
+chains hold 1,252 flops each and one more in chain 4, and chains 5, 6 and 7
+hold 301, 361 and 370 flops. No chain ends
 on a synchronizer's first stage, because the scan-out wire would load that flop
 and shorten its resolution time. In shift mode every root multiplexer selects
 scan_clk, the reset synchronizers are bypassed, and every clock gate is enabled
@@ -609,7 +618,8 @@ supply on each rail, within the block.
    * - 2 capture SRAMs at 3 mW each
      - 6 mW (specified assumption)
    * - logic, from the sustained workload's activity
-     - to be measured
+     - 30.9 mW at TT in run r07, of 80.4 mW in all; sign-off counted 49.5 mW in the
+       SRAMs from their typical views and the assumed figures (estimate)
 
 The SRAM views are typical-only, so every timing or power figure that rests on
 them is an estimate. Timing through the SRAMs carries a 10% derate.
@@ -647,16 +657,26 @@ the FIFO write is visible.
      - 0 (testbench, workload run)
    * - data to lane clock at the pins
      - ±120 ps
-     - to be measured
+     - -4.1 to +21.0 ps at SS, -3.7 to +10.9 ps at FF (run r07, routed)
    * - clk_core skew
      - 80 ps
-     - to be measured
+     - 259.9 ps at SS, missed (run r07, routed)
    * - insertion delay of clk_core, clk_tx and clk_obs
      - 350 ps
-     - to be measured
+     - 526.1, 202.8 and 222.9 ps at SS, clk_core missed (run r07, routed)
    * - SLVT share of cells
      - 35%
-     - to be measured
+     - 10.51% (run r07, routed)
    * - static IR drop per rail
      - 2.5%
-     - to be measured
+     - 2.47%, fed at the M9 crossings (run r07, sign-off, estimate)
+
+RTL freeze
+==========
+
+The RTL is frozen from the commit that adds this section. The content of
+``rtl/`` has not changed since commit f9aee57, and it passed the bench,
+mutants, coverage, gate-level simulation and equivalence checks of sign-off
+in run r07. A later change to the RTL needs a reason from a report, a review
+or a failing test. The die outline that 53% starting utilization gave is
+213.84 x 106.92 µm (22,863.8 µm²), with a core of 211.68 x 104.76 µm.

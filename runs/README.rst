@@ -7,7 +7,9 @@ mode, from the project's placed-design report (``make report-place``, ideal
 clocks, placement parasitics) up to r05. From r06 on, the figures after the
 clock tree are the flow's own worst slack in its combined constraints, at the
 stage named. Overflow is the global placer's final density overflow up to r05
-and the global router's from r06.
+and the global router's from r06. ``runs/signoff.csv`` holds the figures of
+the last full sign-off run, written by ``signoff run signoff/dpd.toml
+--record``.
 
 .. list-table::
    :header-rows: 1
@@ -67,11 +69,11 @@ and the global router's from r06.
      - 1,622 after the third iteration
      - not recorded
    * - r07
-     - d1fd3ff clean through placement, tree at 3fec42f
-     - detailed routing (running at this record)
-     - -69.1 placed; -0.66 at the tree stage (flow constraints)
-     - not recorded
-     - +11.0 at the tree stage (flow margin 15)
+     - d1fd3ff clean through placement, tree and routing at 3fec42f, ECO and sign-off at 9591ecf
+     - GDS and full sign-off (SIGNOFF OPEN)
+     - -24.8 (sign-off, SS)
+     - 10 endpoints, -87.5 in all (sign-off, SS)
+     - +8.4 (func, FF); -33.9 (shift, FF)
      - 0 at global routing
-     - 2,436 after the second iteration
-     - 7,593.9 cells placed, 4,213.4 macros
+     - 0 (router), 0 judged by sign-off's deck
+     - 8,655.5 cells, 4,213.4 macros

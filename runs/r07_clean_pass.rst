@@ -98,9 +98,102 @@ leaf buffer of the latest sink, against 23.9 to 57.2 ps for the leaf buffers on
 the paths read in run r06). Commit 3bb9054 places that buffer beside
 the branch's driver instead; it was not part of this run.
 
-Routing
--------
+Routing and finishing
+---------------------
 
 Global routing found no overflow (21.7% of M2 to M7 used). Detailed routing
-ran with eight threads and had 17,605 violations after its first iteration
-and 2,436 after the second.
+took 1 h 19 min on eight threads (22.4 GB at its peak) and ended with no
+violation: 17,605 after the first iteration, 2,436 after the second and 1,525
+after the third. The final report of the flow read a static drop of 3.08% on
+VDD and 3.34% on VSS with its own feed points; sign-off feeds the grid at the
+M9 crossings only (below).
+
+The first sign-off run stopped every check that reads the final netlist in
+Yosys, because the clk_cfg delay buffers of the tree stage had been given
+their nets' names (``clk_cfg_delay_09469`` for both). The ECO stage
+``flow/eco_names.tcl`` (commit 9591ecf) renamed the 13 such nets on the routed
+database and wrote the final views again. The GDS and the hand-off views were
+then made from that database, and the tree hook now names those nets apart.
+
+.. image:: dpd_r07_routed.png
+
+Routed layout of run r07, as drawn by the flow's final report (reduced).
+
+Sign-off
+--------
+
+``signoff run signoff/dpd.toml --record`` on the routed block, both modes,
+three corners, with the supply fed at the 60 VDD and 50 VSS points where the
+chip's M9 straps cross the M8 straps (40 µm apart for each rail):
+
+.. code-block:: text
+
+   SIGNOFF OPEN dpd (not signed off): 25 passed; open: slack, clocks, electrical
+   fail setup/func/SS: -0.024796 ns, u_datapath.u_table.out_gain1[20]$_SDFF_PP0_/QN to
+        u_datapath.u_gain.part_carry[80]$_DFF_P_/D; 10 of 15207 endpoints miss
+   fail output_setup/func/SS: -0.00071 ns, u_lanes.u_launch_lane1_data[0].u_pin.rise$_SDFF_PP0_/QN to dac1_data[0]
+   fail hold/shift/SS: -0.017593 ns, axi_bready to u_axi.b_valid$_SDFFE_PP0P_/D; 48 of 15201 endpoints miss
+   fail port_skew/func/SS/clk_core: 0.1962 ns (at most 0.044643), u_datapath.u_cordic.u_round.scaled_low[13]$_DFF_P_/CLK
+   fail slew/func/SS: 94 pins over; worst clkbuf_leaf_60_core_clock_regs/A 0.6011 ns (at most 0.32)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Sign-off, run r07
+   * - setup slack, func (SS / TT / FF)
+     - -24.8 / +17.6 / +28.2 ps
+   * - hold slack, func (SS / TT / FF)
+     - +23.9 / +14.1 / +8.4 ps
+   * - hold slack, shift (SS / TT / FF)
+     - -17.6 / -18.2 / -33.9 ps
+   * - cells placed, logic cells
+     - 66,848, 49,826
+   * - cell area, utilization
+     - 8,655.5 µm², 58.7% of the core with the SRAMs
+   * - wire length, vias
+     - 362,455 µm, 648,401
+   * - power on the sustained workload (TT)
+     - 80.4 mW, of which 49.5 mW in the SRAMs (estimate: typical-only views)
+   * - static IR drop
+     - 2.47% (17.3 mV), limit 2.5%
+   * - routing and DRC markers judged
+     - 0 and 0
+   * - clock skew, port skew, clock slew (sign-off figures)
+     - 319.1 ps, 204.4 ps, 44.0 ps
+
+The branch of ``clkbuf_4_15_0_core_clock_regs`` sets every clock miss: its
+leaves ``clkbuf_leaf_58/59/60`` see the 601 ps slew, and the port register
+``u_cordic.u_round.scaled_low[13]`` hangs on leaf 58. The setup misses are
+paths of 10 to 25 ps in the gain stage and one lane pin, and the shift hold
+misses lie on tester inputs; a hold ECO on the routed block was not run.
+
+Project checks
+--------------
+
+``make signoff`` ran the project's checks on the routed block with the
+sign-off SPEF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - check-clocks
+     - FAIL. clk_core 266.2 / 317.4 / 526.1 ps (min, mean, max) and skew 259.9 ps at SS,
+       174.8 / 204.8 / 382.8 ps and 208.0 ps at FF; clk_tx at most 202.8 ps, clk_obs
+       at most 222.9 ps; clk_cfg 47.3 ps later than clk_core at the crossings at SS
+       and 20.2 ps at FF
+   * - check-lanes
+     - PASS, -4.1 to +21.0 ps at SS and -3.7 to +10.9 ps at FF (limit ±120 ps)
+   * - check-slvt
+     - PASS, 10.51% of cells
+   * - check-utilization
+     - PASS, 53.57% (52.92% without taps)
+   * - check-floorplan
+     - PASS
+   * - scan-sim
+     - PASS on the final netlist: chains of 4 x 1,252 and 1,253 (clk_core), 301 (clk_cfg),
+       361 (clk_tx) and 370 (clk_obs) flops, 7,293 scan flops, each shifted in Icarus
+   * - check-fourstate
+     - PASS

@@ -11,60 +11,77 @@ tables between two of its samples. Software reaches the block over AXI4-Lite.
 The block is hardened flat as `dpd` in ASAP7 at 1.12 GHz with
 OpenROAD-flow-scripts.
 
-![Globally routed layout](runs/dpd_r07_grt.png)
+![Routed layout](runs/dpd_r07_routed.png)
 
-Globally routed layout of run r07 (cells coloured by unit: datapath red, update
-engine green, lane FIFOs orange, lane launch cells magenta, observation cyan,
-registers and AXI violet and brown, SRAMs blue; grey cells carry no unit name,
-mostly clock, repair and hold buffers).
+Routed layout of run r07, as drawn by the flow's final report (reduced).
 
 ## Status
 
-The block is **not signed off**. The whole flow now runs from the sources to
-GDS with clock trees, timing repair, routing and hand-off views (`make
-signoff`), and run r07 is the first pass of it from a clean checkout. At this
-commit r07 has reached detailed routing, so no routed figure, GDS or full
-sign-off run is reported yet. The figures below name their run; r07's
-placement is from commit d1fd3ff and its tree and routing from commit 3fec42f
-(see `runs/r07_clean_pass.rst`).
+The block is **not signed off**: `signoff run signoff/dpd.toml` ends in
+SIGNOFF OPEN, with 25 checks passed and slack, clocks and electrical open.
+Run r07 is the first pass from a clean checkout through every stage to GDS,
+the hand-off views and the full sign-off in both modes at every corner
+(`runs/r07_clean_pass.rst`). Its synthesis, floorplan and placement come from
+commit d1fd3ff, its tree, routing and GDS from commit 3fec42f, and the
+net-name ECO and sign-off from commit 9591ecf (the flow stages of 9ceacd3);
+`runs/signoff.csv` holds the figures that sign-off recorded. The RTL is frozen
+(below).
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| clk_core 1.12 GHz, setup at SS with 5% OCV and 3% uncertainty | placed: WNS -69.1 ps (7.7% of the period); after the tree and repair: -0.66 ps in the flow's combined constraints | r07, placement and tree stage, placement parasitics |
-| clk_cfg 560 MHz | placed: WNS -34.8 ps | r07, placed, ideal clocks |
-| clk_tx, clk_obs 491.52 MHz | placed: clk_tx +326.1 ps, clk_obs +213.2 ps | r07, placed, ideal clocks |
-| hold 8 ps at FF | +11.0 ps after the tree's repair (flow margin 15 ps), 9,385 hold buffers | r07, tree stage |
-| about 52,000 cells | 54,247 at synthesis (XTALK_TAPS = 1, run r01); 54,836 placed | r01, r07 |
+| clk_core 1.12 GHz, setup at SS with 5% OCV and 3% uncertainty | **missed**: WNS -24.8 ps (2.8% of the period) on 10 of 15,207 endpoints; +17.6 ps at TT, +28.2 ps at FF | r07, sign-off |
+| hold 8 ps, every corner and mode | func +8.4 ps at FF; **missed** in shift: -17.6 ps at SS, -33.9 ps at FF (48 endpoints at SS) | r07, sign-off |
+| clk_cfg, clk_tx, clk_obs, crossings, lane pins | met, except one lane pin 0.7 ps short at SS (dac1_data[0]) | r07, sign-off |
+| about 52,000 cells | 54,706 at synthesis (49,826 logic cells), 66,848 placed with taps, tree, repair and hold buffers | r07, sign-off |
 | input port to lane FIFO write at most 24 clk_core cycles | 21 cycles on every antenna | datapath unit bench |
 | one antenna-sample per cycle (peak 1000 beats per 1000 cycles) | 1000 | testbench workload run |
 | no stall at 4 x 245.76 MS/s | 0 stall cycles | testbench workload run |
-| outline 2:1, long edge south, 53% starting utilization | 213.84 x 106.92 µm (22,864 µm²), 52.95% without taps | r05 floorplan; r07 has the same outline |
-| SLVT at most 35% of cells | 10.32% | r07, tree stage |
-| DAC data within ±120 ps of its lane clock | -5.7 to +21.7 ps (slow), -2.8 to +10.2 ps (fast), estimate | r07, tree stage, placement parasitics |
-| clk_core skew 80 ps, insertion 350 ps | **missed**: insertion 567.1 ps, skew 244.4 ps at SS (one branch slowed by the wire to the SRAM leaf buffer), estimate | r07, tree stage |
-| clk_tx and clk_obs insertion 350 ps | 212.0 ps and 282.0 ps at SS, estimate | r07, tree stage |
-| clk_cfg within 30 ps of clk_core at the crossings | -1.5 ps (slow), +24.8 ps (fast), estimate | r07, tree stage |
-| line and branch coverage 90% | 99.4% of lines, 99.1% of branches (sign-off's coverage check); 93.5% and 97.8% in the project's Verilator count | `signoff run --only coverage`, `make coverage` |
-| static IR drop 2.5% per rail | not measured yet (needs the routed block) | |
-| signal routing on M1 to M7 | no overflow at global routing, M7 the top layer | r07 |
+| outline 2:1, long edge south, 53% starting utilization | 213.84 x 106.92 µm (22,863.8 µm²), 53.57% with taps, 52.92% without | r07 |
+| SLVT at most 35% of cells | 10.51% | r07, routed |
+| DAC data within ±120 ps of its lane clock | -4.1 to +21.0 ps (SS), -3.7 to +10.9 ps (FF) | r07, routed, sign-off SPEF |
+| clk_core skew 80 ps, insertion 350 ps | **missed**: insertion 526.1 ps, skew 259.9 ps at SS, set by one branch (below) | r07, routed |
+| clk_tx and clk_obs insertion 350 ps | 202.8 ps and 222.9 ps at SS | r07, routed |
+| clk_cfg within 30 ps of clk_core at the crossings | **missed**: 47.3 ps late at SS, 20.2 ps at FF | r07, routed |
+| static IR drop 2.5% per rail, fed at the M9 crossings | 2.47% (17.3 mV), estimate (typical-only SRAM views) | r07, sign-off |
+| power on the sustained workload | 80.4 mW at TT, 49.5 mW of it in the SRAMs, estimate | r07, sign-off |
+| signal routing on M1 to M7 | routed on M2 to M7, no routing or DRC marker judged by sign-off | r07, sign-off |
+| line and branch coverage 90% | 99.4% of lines, 99.1% of branches (sign-off); 93.5% and 97.8% in the project's Verilator count | r07, sign-off; `make coverage` |
+
+Every clock miss comes from one clk_core branch: the SRAMs of pairs 2 and 3
+were hung behind a new buffer at their centre, so the branch above it drove a
+wire of 149.5 fF at a slew of 601 ps, and its leaves, a scan-out port register
+among them, arrive about 170 ps late. Commit 3bb9054 places that buffer beside
+the branch's driver; it has been through a trial tree stage only, where the
+insertion was still 504.3 ps (placement estimate), so the cause is not yet
+fully understood.
 
 What is closed: the specification and interface, the reference model, the full
-RTL of every unit, the top-level testbench (nine runs, passing sign-off's bench
-and mutants checks, with three survivors argued in `tb/README.rst`), line and
-branch coverage in CI, the unit benches with the latency bench and the lanes
-bench's same-edge assertion, the four-state reset check, the constraints of
-both modes, the scan shift simulation (run on a placed netlist), and the flow
-through clock trees, repair, global routing, and the stages after it.
+RTL of every unit, the top-level testbench (nine runs; bench, mutants and
+coverage pass in sign-off, with three surviving mutants argued in
+`tb/README.rst`), gate-level simulation, equivalence, crossings, structure,
+macros, grid, routing, DRC, LVS by tracing, parasitics, power and IR in
+sign-off, the unit benches with the latency bench and the lanes bench's
+same-edge assertion, the four-state reset check, the scan shift simulation of
+the final netlist, the DAC lane windows, the SLVT share and the outline.
 
-What is open is listed in `signoff/pending` and in the run records: the routed
-block, GDS and the full sign-off run of r07, clk_core insertion and skew
-(run r07's SRAM branch; the fix of commit 3bb9054 has not been through a full
-run), the CORDIC stage paths that lead clk_core at placement, the double-width
-rule on the clock trunk and clock routing on M5 to M7 that the plan names
-(the trees route on M2 to M7 with the tree builder's default rule), and the
-9,385 hold buffers of the tree stage, about 17% of the placed cells, which
-are not yet broken down by mode.
-The RTL is not frozen yet; it has not changed since commit f9aee57.
+What is open is listed in `signoff/pending` and in the run records: the
+clk_core branch above, clk_core setup (-24.8 ps) and shift hold (-33.9 ps), for
+which no ECO has been run on the routed block, the clk_cfg balance after
+routing, the CORDIC stage paths that lead clk_core at placement (-69.1 ps in
+r07), the double-width rule on the clock trunk and clock routing on M5 to M7
+that the plan names (the trees route on M2 to M7 with the tree builder's
+default rule), the observation capture flops' own branch, and the 10,558 hold
+buffers of the tree and global-routing stages, about 16% of the cells, which
+are not broken down by mode.
+
+### RTL freeze
+
+The RTL is frozen at the commit that declares it in this README and in the
+specification; `rtl/` has not changed in content since commit f9aee57, and
+it passes the bench, mutants, coverage, gate-level simulation and equivalence
+checks of run r07. A later RTL change needs a reason from a report, a review
+or a failing test. The outline at 53% starting utilization is 213.84 x 106.92
+µm, 22,863.8 µm².
 
 ## Using the repository
 
