@@ -134,6 +134,5 @@ The four-state simulation is RTL with zero-delay models. It says nothing about
 glitches, metastability or the netlist, and scan mode is not simulated. The
 clock check takes a tree with more than 100 sinks on one net as not built, so
 a tree whose leaves are that large would be refused. Neither timing check
-looks at the shift mode. Until a routed database exists, the clock and lane
-figures are placement estimates, and the parts of the two checks that read
-the sign-off SPEF or extract a routed database have not been run.
+looks at the shift mode. On a routed database the two timing checks have so far read only the
+sign-off SPEF (run r07); their own extraction path has not been run.

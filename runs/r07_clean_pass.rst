@@ -122,7 +122,10 @@ Routed layout of run r07, as drawn by the flow's final report (reduced).
 Sign-off
 --------
 
-``signoff run signoff/dpd.toml --record`` on the routed block, both modes,
+The first sign-off run also showed the crossings and the two unread AXI
+address bits that the configuration did not list yet; commit 915f249 lists
+them with their reasons. ``signoff run signoff/dpd.toml --record`` with that
+configuration, on the routed block after the ECO, both modes,
 three corners, with the supply fed at the 60 VDD and 50 VSS points where the
 chip's M9 straps cross the M8 straps (40 µm apart for each rail):
 

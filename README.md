@@ -22,8 +22,10 @@ SIGNOFF OPEN, with 25 checks passed and slack, clocks and electrical open.
 Run r07 is the first pass from a clean checkout through every stage to GDS,
 the hand-off views and the full sign-off in both modes at every corner
 (`runs/r07_clean_pass.rst`). Its synthesis, floorplan and placement come from
-commit d1fd3ff, its tree, routing and GDS from commit 3fec42f, and the
-net-name ECO and sign-off from commit 9591ecf (the flow stages of 9ceacd3);
+commit d1fd3ff, its tree and routing from commit 3fec42f (with the stage
+targets of 9ceacd3), the net-name ECO from commit 9591ecf, and the GDS, the
+hand-off views and sign-off from that database with the sign-off
+configuration of commit 915f249;
 `runs/signoff.csv` holds the figures that sign-off recorded. The RTL is frozen
 (below).
 
