@@ -87,7 +87,18 @@ dict for {parent pins} $branches {
   insert_buffer -buffer_cell BUFx12f_ASAP7_75t_SL -net [get_nets $parent] -load_pins [get_pins $pins] \
     -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
     -buffer_name clkbuf_sram_$count -net_name clknet_sram_$count
-  puts "clock tree: [join $pins {, }] behind clkbuf_sram_$count on $parent"
+  # Keep the buffer through repair
+  # Only one of four such buffers was left after repair in run r07 and in a trial tree, and the SRAMs of
+  # the others were back on the branch. The insertion appends a number to the name, so the buffer is found
+  # from the first SRAM pin's new net. Its supplies are connected first, since global_connect skips a
+  # kept cell.
+  global_connect
+  set first [lindex $pins 0]
+  set sram_net [[[$block findInst [file dirname $first]] findITerm clk] getNet]
+  set buffer [[$sram_net getFirstOutput] getInst]
+  $buffer setDoNotTouch 1
+  $sram_net setDoNotTouch 1
+  puts "clock tree: [join $pins {, }] behind [$buffer getName] on $parent"
   incr count
 }
 
@@ -144,7 +155,11 @@ proc crossing_offset {} {
 set cfg_root [[[$block findInst u_cfg_clock_mux.u_mux] findITerm Y] getNet]
 set offset [crossing_offset]
 set added 0
-while {$offset > 8.0 && $added < 60} {
+# The target leaves clk_cfg 40 ps ahead of clk_core in this estimate. In run r07 the routed clk_core tree
+# came out 53 ps faster at the crossings than the estimate and clk_cfg's chain only 8 ps faster, which
+# left clk_cfg 47 ps late after routing.
+set target 40.0
+while {$offset > $target + 8.0 && $added < 60} {
   insert_buffer -buffer_cell BUFx2_ASAP7_75t_SL -net [get_nets [$cfg_root getName]] \
     -buffer_name clk_cfg_delay_$added -net_name clknet_cfg_delay_$added
   incr added
@@ -152,7 +167,7 @@ while {$offset > 8.0 && $added < 60} {
   set offset [crossing_offset]
 }
 puts [format "clock balance: %d delay buffers on clk_cfg, clk_core later by %.1f ps" $added $offset]
-if {abs($offset) > 30.0} {
+if {abs($offset - $target) > 30.0} {
   utl::warn FLW 934 [format "clk_cfg is %.1f ps off clk_core at the crossing registers." $offset]
 }
 
