@@ -498,8 +498,9 @@ insertion delay is budgeted by stage:
 
 The budget is missed in the first full pass. On the routed block of run r07,
 with the sign-off SPEF, clk_core's sinks arrive between 266.2 and 526.1 ps at
-SS (skew 259.9 ps); every late sink hangs on the one branch where repair
-had removed the SRAMs' leaf buffers and left four SRAM clock pins on it. clk_cfg ends 47.3 ps later than clk_core at the
+SS (skew 259.9 ps); every late sink hangs on the one branch where four SRAM
+clock pins stayed without the leaf buffer that the tree hook meant to give
+them. clk_cfg ends 47.3 ps later than clk_core at the
 crossings at SS, because the balance was set on the placement estimate and
 the routed clk_core tree came out faster.
 

@@ -84,18 +84,30 @@ set dbu [$block getDbUnitsPerMicron]
 dict for {parent pins} $branches {
   set driver [[[$block findNet $parent] getFirstOutput] getInst]
   lassign [$driver getLocation] x y
-  insert_buffer -buffer_cell BUFx12f_ASAP7_75t_SL -net [get_nets $parent] -load_pins [get_pins $pins] \
+  # Take the SRAM pins from the net itself, since a name pattern with escaped brackets finds no pin
+  set load_pins {}
+  foreach pin [get_pins -of_objects [get_nets $parent]] {
+    if {[get_property $pin lib_pin_name] eq "clk" &&
+        [string match {fakeram*} [get_property [get_cells -of_objects $pin] ref_name]]} {
+      lappend load_pins $pin
+    }
+  }
+  if {[llength $load_pins] != [llength $pins]} {
+    utl::error FLW 935 "Found [llength $load_pins] SRAM clock pins on $parent, expected [llength $pins]."
+  }
+  insert_buffer -buffer_cell BUFx12f_ASAP7_75t_SL -net [get_nets $parent] -load_pins $load_pins \
     -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
     -buffer_name clkbuf_sram_$count -net_name clknet_sram_$count
-  # Keep the buffer through repair
-  # Only one of four such buffers was left after repair in run r07 and in a trial tree, and the SRAMs of
-  # the others were back on the branch. The insertion appends a number to the name, so the buffer is found
-  # from the first SRAM pin's new net. Its supplies are connected first, since global_connect skips a
-  # kept cell.
+  # Keep the buffer as placed through repair
+  # The insertion appends a number to the name, so the buffer is found from the first SRAM pin's new net.
+  # Its supplies are connected first, since global_connect skips a kept cell.
   global_connect
   set first [lindex $pins 0]
   set sram_net [[[$block findInst [file dirname $first]] findITerm clk] getNet]
   set buffer [[$sram_net getFirstOutput] getInst]
+  if {[$sram_net getName] eq $parent} {
+    utl::error FLW 936 "No leaf buffer was inserted for [join $pins {, }]."
+  }
   $buffer setDoNotTouch 1
   $sram_net setDoNotTouch 1
   puts "clock tree: [join $pins {, }] behind [$buffer getName] on $parent"

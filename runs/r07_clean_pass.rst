@@ -94,14 +94,14 @@ The clk_core outlier is one branch. The SRAMs of pairs 2 and 3 hang straight
 on the branch of ``clkbuf_4_15_0_core_clock_regs``, which drove a long wire of
 149.5 fF at a slew of 210 ps, and its 14 leaves arrived about 170 ps late
 (213.7 ps through the leaf buffer of the latest sink, against 23.9 to 57.2 ps
-for the leaf buffers on the paths read in run r06). The tree hook had put a
-leaf buffer in front of each SRAM group, but only the first of the four was
-left in the final database, and the SRAMs of the others were back on the
-branch. Timing repair after the tree removes buffers and is the likely cause;
-the removal itself was not traced. A trial tree with
-the buffers beside the branch's driver (commit 3bb9054) showed the same
-branch at 147.7 fF and the same removal. Commit 92808f3 keeps the buffers
-through repair; it was not part of this run.
+for the leaf buffers on the paths read in run r06). The tree hook was
+meant to put a leaf buffer in front of each SRAM group, but it named the SRAM
+clock pins by a pattern with escaped brackets, which matched no pin for the
+three groups under ``u_datapath.u_table.pair[N]``. The insertion then only
+warned (RSZ-3015, no loads specified), and those SRAMs stayed on the branch.
+The log of the next clean run showed this; the hook now takes the pins from
+the net itself and stops when no buffer goes in. That fix was not part of
+this run.
 
 Routing and finishing
 ---------------------

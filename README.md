@@ -49,14 +49,13 @@ configuration of commit 915f249;
 | signal routing on M1 to M7 | routed on M2 to M7, no routing or DRC marker judged by sign-off | r07, sign-off |
 | line and branch coverage 90% | 99.4% of lines, 99.1% of branches (sign-off); 93.5% and 97.8% in the project's Verilator count | r07, sign-off; `make coverage` |
 
-Every clock miss comes from one clk_core branch. Only one of the four leaf
-buffers that the tree hook put in front of the SRAM clock pins is left in the
-final database (timing repair after the tree removes buffers, which is the
-likely cause; this was not traced), so the SRAMs of pairs 2 and 3 hung straight on the branch
+Every clock miss comes from one clk_core branch. The tree hook put a leaf
+buffer in front of only the first of four SRAM groups: it named the other
+SRAM clock pins by a pattern with escaped brackets, which matched no pin, so the SRAMs of pairs 2 and 3 hung straight on the branch
 of `clkbuf_4_15_0_core_clock_regs`, which then drove 149.5 fF at a slew of
 601 ps, and its leaves, a scan-out port register among them, arrive about
-170 ps late. Commit 92808f3 keeps those buffers through repair; it has not yet
-been through a full run.
+170 ps late. The hook now takes the pins from the net itself and stops when
+no buffer goes in; this has not yet been through a full run.
 
 What is closed: the specification and interface, the reference model, the full
 RTL of every unit, the top-level testbench (nine runs; bench, mutants and
