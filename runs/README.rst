@@ -77,3 +77,12 @@ the last full sign-off run, written by ``signoff run signoff/dpd.toml
      - 0 at global routing
      - 0 (router), 0 judged by sign-off's deck
      - 8,655.5 cells, 4,213.4 macros
+   * - r08
+     - 92808f3 clean through placement, tree at ce14fcc
+     - tree stage recorded; routing was running at this record
+     - -0.91 at the tree stage (flow constraints)
+     - not recorded
+     - +10.9 at the tree stage (flow margin 15)
+     - not recorded
+     - not recorded
+     - not recorded

@@ -55,7 +55,11 @@ SRAM clock pins by a pattern with escaped brackets, which matched no pin, so the
 of `clkbuf_4_15_0_core_clock_regs`, which then drove 149.5 fF at a slew of
 601 ps, and its leaves, a scan-out port register among them, arrive about
 170 ps late. The hook now takes the pins from the net itself and stops when
-no buffer goes in; this has not yet been through a full run.
+no buffer goes in. Run r08's tree stage (commit ce14fcc, placement estimate)
+no longer has that branch: clk_core spans 328.5 to 469.7 ps at SS with a skew
+of 141.2 ps, the latest sink being an SRAM pin behind the one buffer that
+drives pairs 2 and 3 (`runs/r08_sram_leaves.rst`). r08 had not finished
+routing at this commit.
 
 What is closed: the specification and interface, the reference model, the full
 RTL of every unit, the top-level testbench (nine runs; bench, mutants and
