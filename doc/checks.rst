@@ -173,6 +173,21 @@ it or add one. It was seen to fail on a bad input: a change file that resized
 with "eco: INVx1_ASAP7_75t_SL and INVx2_ASAP7_75t_R of _51912_ differ in
 outline or pins".
 
+The hold step of the same stage (``flow/eco_hold.tcl``) swaps cells to RVT on
+the worst path of each endpoint under 8 ps of hold in sign-off's own modes at
+the fast corner, refuses a swap that takes setup at the slow corner (through
+the cell, or into it for a flop) under 10 ps and below its slack without the
+swaps, and ends with a report session per mode that stops the stage if a swap
+is missing from the written database or the worst hold endpoint is worse than
+before the swaps. On a scratch copy of run r19's routed block each guard was
+seen to fail once on a bad input: the report session on the database without
+its swap stopped with "eco hold: u_control.u_engine.instant_error_event\[1\]$_SDFF_PP0_
+is a SDFHx1_ASAP7_75t_L in 5_route.odb, not SDFHx1_ASAP7_75t_R"; the same
+database with an empty swap list, against a find log that read no endpoint
+under the margin, stopped with "eco hold: worst hold 3.4 ps is worse than
+8.0 ps before the swaps"; and with a setup margin of 700 ps the check session
+refused the swap ("refused: setup 374.1 ps in func at slow").
+
 Known weakness of check-clocks: on a database that is not routed it estimates
 the clock wires with the platform's 51 ohm/um, not with the M5 estimate that
 the flow uses from run r09, so its placed-stage figures read later than the

@@ -89,9 +89,12 @@ ifeq ($(CLOCK_ROUTING_HOOK),1)
 export PRE_GLOBAL_ROUTE_TCL = $(DPD_ROOT)/flow/grt_clock.tcl
 endif
 
-# Timing ECO on the routed block (flow/eco_timing.tcl)
+# Timing ECO on the routed block (flow/eco_timing.tcl, flow/eco_hold.tcl)
 # The margins count against the flow's constraints with the block extracted by the platform's rules. On
 # run r07's routed block these gave the sign-off figure of functional setup at the slow corner exactly.
+# The hold margin is also the floor that flow/eco_hold.tcl gives each endpoint in sign-off's two modes at
+# the fast corner: 8 ps is the worst functional endpoint of run r19 at FF, and more than the 4 to 6 ps
+# by which hold inside a block read worse in flat timing at a top than alone.
 export ECO_SETUP_MARGIN = 10
 export ECO_HOLD_MARGIN = 8
 # Trial stage, make eco-slew (flow/eco_slew_find.tcl, flow/eco_slew_apply.tcl): nets with a pin over

@@ -15,21 +15,6 @@ set changes [open $::env(RESULTS_DIR)/5_4_eco_changes.tcl]
 set lines [split [read $changes] "\n"]
 close $changes
 
-# The outline and pin shapes of a master, to compare a swap against
-proc eco_footprint {master} {
-  set shape [list [$master getWidth] [$master getHeight]]
-  foreach mterm [$master getMTerms] {
-    set boxes {}
-    foreach mpin [$mterm getMPins] {
-      foreach box [$mpin getGeometry] {
-        lappend boxes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-      }
-    }
-    lappend shape [$mterm getName] [lsort $boxes]
-  }
-  return $shape
-}
-
 set swapped 0
 proc eco_cell {name master x y orient} {
   set inst [$::block findInst $name]
@@ -114,7 +99,7 @@ puts "eco: $lane_swaps lane data cells of $lane_bits bits swapped to LVT, no wir
 # Extraction rewrites each net's wire encoding in the database, and a database written after it had lost
 # four fifths of its wire entries (run r09: 2,815,408 before, 516,235 after), which sign-off's routing and
 # DRC checks then failed by the thousand.
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
 
 # Timing with the block extracted again, for the report only
 define_process_corner -ext_model_index 0 X

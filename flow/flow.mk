@@ -73,11 +73,26 @@ $(FLOW_RESULTS)/5_3_fillcell.odb: $(FLOW_RESULTS)/5_1_grt.odb
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route.sdc
 
 # Timing ECO on the routed block, which writes 5_route.odb in place of the stock copy of the filled one
-# The first session finds the changes on a scratch copy, the second makes them and routes what they touch.
+# Threshold swaps only, so no wire changes. The first session finds setup swaps on a scratch copy, the
+# second makes them and puts the DAC data chains in LVT (5_4_eco.odb). Then flow/eco_hold.tcl gives the
+# hold endpoints under the margin, in sign-off's two modes and one corner a session, swaps to RVT where
+# setup at the slow corner allows, and writes 5_route.odb.
+ECO_HOLD = $(ORFS) run RUN_SCRIPT=$(abspath flow/eco_hold.tcl)
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_3_fillcell.odb flow/eco_timing.tcl flow/eco_apply.tcl \
-                             flow/eco_common.tcl
+                             flow/eco_common.tcl flow/eco_hold.tcl $(addprefix constraints/dpd_,func.sdc shift.sdc)
 	$(ORFS) run RUN_SCRIPT=$(abspath flow/eco_timing.tcl) RUN_LOG_NAME_STEM=5_4_eco_find
 	$(ORFS) run RUN_SCRIPT=$(abspath flow/eco_apply.tcl) RUN_LOG_NAME_STEM=5_4_eco_apply
+	for step in find:fast check:slow; do \
+	  for mode in func shift; do \
+	    $(ECO_HOLD) ECO_HOLD_STEP=$${step%:*} CORNERS=$${step#*:} ECO_MODE=$$mode \
+	      RUN_LOG_NAME_STEM=5_4_eco_hold_$${step%:*}_$$mode || exit 1; \
+	  done; \
+	done
+	$(ECO_HOLD) ECO_HOLD_STEP=apply RUN_LOG_NAME_STEM=5_4_eco_hold_apply
+	for mode in func shift; do \
+	  $(ECO_HOLD) ECO_HOLD_STEP=report CORNERS=fast ECO_MODE=$$mode RUN_LOG_NAME_STEM=5_4_eco_hold_report_$$mode \
+	    || exit 1; \
+	done
 
 # Trial: split the nets that miss slew on the routed block (not used by the stages below; run r13)
 eco-slew: $(FLOW_RESULTS)/5_route.odb
