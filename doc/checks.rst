@@ -176,8 +176,8 @@ outline or pins".
 The hold step of the same stage (``flow/eco_hold.tcl``) swaps cells to RVT on
 the worst path of each endpoint under 8 ps of hold in sign-off's own modes at
 the fast corner, refuses a swap that takes setup at the slow corner (through
-the cell, or into it for a flop) under 10 ps and below its slack without the
-swaps, and ends with a report session per mode that stops the stage if a swap
+the cell, or into it for a flop) under the setup margin (25 ps) and below its
+slack without the swaps, and ends with a report session per mode that stops the stage if a swap
 is missing from the written database or the worst hold endpoint is worse than
 before the swaps. On a scratch copy of run r19's routed block each guard was
 seen to fail once on a bad input: the report session on the database without

@@ -95,7 +95,10 @@ endif
 # The hold margin is also the floor that flow/eco_hold.tcl gives each endpoint in sign-off's two modes at
 # the fast corner: 8 ps is the worst functional endpoint of run r19 at FF, and more than the 4 to 6 ps
 # by which hold inside a block read worse in flat timing at a top than alone.
-export ECO_SETUP_MARGIN = 10
+# Setup: at 10 ps run r19 signed off with +10.4 ps at SS. On a copy of its routed block a margin of 25 ps
+# took 127 threshold swaps and gave +24.1 ps at SS in sign-off's libraries, SPEF and constraints, with
+# every other corner's setup and hold as before.
+export ECO_SETUP_MARGIN = 25
 export ECO_HOLD_MARGIN = 8
 # Trial stage, make eco-slew (flow/eco_slew_find.tcl, flow/eco_slew_apply.tcl): nets with a pin over
 # 320 ps less the margin get a buffer for each group of loads, placed and routed on the routed database.

@@ -144,7 +144,7 @@ Verilog, KLayout's Python module (`$PYTHON_EXE`) and the sign-off command
 | `make test` | the CI sequence: model tests, unit benches, sign-off function checks with mutants, line and branch coverage, four-state check, flow through global placement with its checks, floorplan and utilization checks, `signoff run --early` |
 | `make synth`, `make floorplan`, `make place` | the flow by stage; each stage's database is kept in `build/flow/results/asap7/dpd/base` and a stage reruns only when its inputs change |
 | `make report-place` | cell counts and worst paths of the placed design at each corner |
-| `make cts`, `grt`, `route`, `eco`, `final`, `gds` | the later stages, each restarting from the stage before it; `eco` extracts the routed block, finds threshold swaps for the last setup misses on a scratch copy, puts the DAC data chains in LVT, and makes the swaps on the routed database without new routing; then, in sign-off's two modes one corner a session, it swaps cells to RVT on each hold endpoint under 8 ps at the fast corner where setup at the slow corner allows (`flow/eco_hold.tcl`, from commit of run r21) |
+| `make cts`, `grt`, `route`, `eco`, `final`, `gds` | the later stages, each restarting from the stage before it; `eco` extracts the routed block, finds threshold swaps for the setup endpoints under 25 ps on a scratch copy, puts the DAC data chains in LVT, and makes the swaps on the routed database without new routing; then, in sign-off's two modes one corner a session, it swaps cells to RVT on each hold endpoint under 8 ps at the fast corner where setup at the slow corner allows (`flow/eco_hold.tcl`) |
 | `make handoff` | the hand-off views in `build/handoff`: GDS, abstract LEF, Liberty timing views written one corner a session, netlist, SPEF for each corner, and the SDC of both modes |
 | `make signoff` | everything from the sources to GDS and the hand-off views, then `signoff run signoff/dpd.toml --record` and the project's own checks |
 | `make eco-slew` | trial only (run r13): splits nets that miss slew on the routed block into `5_5_eco_slew.odb`; no later stage reads it |
