@@ -20,7 +20,8 @@ CELL_LEFS := $(ASAP7_LEF)/asap7sc7p5t_28_L_1x_220121a.lef $(ASAP7_LEF)/asap7sc7p
 MACRO_LEFS := $(ASAP7_LEF)/fakeram7_256x32.lef $(ASAP7_LEF)/fakeram_256x64.lef
 CONSTRAINTS := constraints/dpd_flow.sdc constraints/dpd_func.sdc
 
-.PHONY: synth floorplan place cts grt route eco eco-slew final gds handoff ci-flow check-flow check-floorplan report-place flow-clean
+.PHONY: synth floorplan place cts grt route eco eco-slew final gds handoff ci-flow check-flow check-floorplan report-place \
+        report-clock-layers report-wire-layers flow-clean
 
 synth: $(FLOW_RESULTS)/1_synth.odb
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb
@@ -140,6 +141,19 @@ report-place: $(FLOW_RESULTS)/3_place.odb
 	  $(ORFS) run RUN_SCRIPT=$(abspath flow/report_placed.tcl) RUN_LOG_NAME_STEM=report_placed_$$corner \
 	    REPORT_ODB=$< REPORT_SDC=$(abspath constraints/dpd_func.sdc) CORNERS=$$corner || exit 1; \
 	done
+
+# Global route of the tree-stage database with the clock trees on M4 up (the flow), M5 up, and M5 up with
+# the trunk rule: worst setup before repair and the detours on its path (run r19b)
+report-clock-layers: $(FLOW_RESULTS)/4_cts.odb
+	for variant in platform m5 m5_ndr; do \
+	  $(ORFS) run RUN_SCRIPT=$(abspath flow/clock_layers_probe.tcl) PROBE_VARIANT=$$variant \
+	    RUN_LOG_NAME_STEM=report_clock_layers_$$variant || exit 1; \
+	done
+	grep -h "^clock layers" $(addprefix $(FLOW_LOGS)/report_clock_layers_,$(addsuffix .log,platform m5 m5_ndr))
+
+# Routed wire by layer, clock and signal nets apart
+report-wire-layers: $(FLOW_RESULTS)/6_final.odb
+	ODB=$< $(OPENROAD_CHECK) -python scripts/wire_layers.py
 
 check-floorplan:
 	$(OPENROAD_CHECK) -python scripts/check_floorplan.py --config flow/config.mk \
