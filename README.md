@@ -151,6 +151,8 @@ Verilog, KLayout's Python module (`$PYTHON_EXE`) and the sign-off command
 | `PLACE_REPAIR=0`, `FLOW_MAX_FANOUT=N`, `CLOCK_ROUTING_HOOK=1` | flow options: the setup repair at placement and the fanout limit of 32 are on by default (run r15; `PLACE_REPAIR=0` and `FLOW_MAX_FANOUT=0` turn them off); clock nets on M5 to M7 with a double-width trunk rule are off by default (runs r10 and r17b) |
 | `make check-fourstate`, `check-slvt`, `check-utilization`, `check-clocks`, `check-lanes`, `scan-sim`, `coverage` | the project's own checks of the targets that sign-off does not measure |
 | `make report-hold` | the routed block's hold buffers counted by the pins their chains end on (shift mode, functional paths, both); a report |
+| `make report-clock-layers`, `make report-wire-layers` | reports: global route of the tree stage with the clock trunks on the platform's M4 up, on M5 up and on M5 up with the trunk rule (worst setup before repair and the nets it detours; run r19b), and the routed wire by layer for clock trunk, clock leaf and signal nets |
+| `ODB=... DIGEST=... openroad -no_init -exit scripts/odb_digest.tcl` | a digest of a database's cells, places, connections, guides and wires, to compare two builds of a stage by content |
 
 The test command is `make test`.
 
