@@ -478,7 +478,13 @@ run r09; one buffer served two pairs in run r08). Each SRAM clock pin loads
 buffer stands in the channel between the pair's two clock pins and the long
 wire from the branch carries only the buffer's input; in run r09 the buffer
 stood beside the branch driver and drove 50 fF through up to 70 µm of M2 and
-M3. The
+M3. The clock trees are routed on the platform's layers: the nets that
+drive clock cells from M4 up (95% of their wire on M4 to M7 in run r19) and
+the leaf nets on any layer (70% on M2 and M3). Routing the trunks on M5 to
+M7 with a double-width rule, as first planned, took the tracks over the
+SRAMs, which block M1 to M4, and sent signal nets between the pairs' channels
+round the SRAM row (run r19b: -309 ps of setup before repair at global
+route, against -52 ps), so it is not used. The
 targets are a skew of 80 ps and an insertion delay of 350 ps at SS. The
 insertion delay is budgeted by stage:
 

@@ -1,7 +1,10 @@
 # Clock routing: M5 to M7, and a double-width rule on the trunks
 # The plan routes the clock trees on M5 to M7, whose resistance is well below that of the lower layers,
-# and gives their trunks twice the width and spacing. Up to run r09 the trees were routed on any layer,
-# more than half of their wire on M2 and M3. Leaf nets reach their flops through via stacks.
+# and gives their trunks twice the width and spacing. Without this hook the platform holds clock nets to
+# M4 and up; the global router applies that to the nets that drive clock cells only, and leaf nets route
+# on any layer (run r19: trunks 95% on M4 to M7, leaves 70% on M2 and M3). Run r19b found the cost of the
+# hook: the trunks take the tracks over the SRAMs, which block M1 to M4, and signal nets between the pairs'
+# channels then go round the SRAM row on M2 and M3 (-309 ps before repair, against -52 ps without it).
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M5-$::env(MAX_ROUTING_LAYER)

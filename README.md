@@ -89,10 +89,16 @@ What is open or thin: `signoff/pending` is empty. Functional setup at SS
 (+10.4 ps, clk_core) and hold at FF (+8.4 ps functional, +3.4 ps in shift
 mode on a clk_core to clk_cfg path that shift mode times on scan_clk) have
 little margin; r17's layout had +8.5 ps in both modes. The plan's clock
-routing on M5 to M7 with a double-width trunk rule was tried up to global
-routing only, in run r10 and again on run r17's tree in run r17b, where setup
-at global route read -287 ps before repair and -34.4 ps after it (r17 without
-it: -38.3 and +0.05 ps); it stays off (`CLOCK_ROUTING_HOOK=1`). Of r19's
+routing on M5 to M7 with a double-width trunk rule is not followed: the
+trunks route from M4 up (the platform's setting; 95% of their wire on M4 to
+M7 in r19) and the leaf nets on any layer. Tried up to global routing in
+runs r10 and r17b, the plan's layers cost setup (-287 ps before repair in
+r17b); run r19b found why: the trunks then take the tracks over the SRAMs,
+which block M1 to M4, and signal nets between the SRAM pairs' channels go
+round the SRAM row on M2 and M3, 128 to 152 µm of route for pins 14 to 20 µm
+apart (`runs/r19b_clock_layer_cause.rst`). It stays off
+(`CLOCK_ROUTING_HOOK=1` turns it on); a layer range that leaves the tracks
+over the SRAMs free was not tried. Of r19's
 7,016 hold buffers (the tree and global-routing stages), 4,422 end only on
 scan inputs and serve shift mode alone, 1,911 serve functional paths and 683
 both (`make report-hold`); the shift-only share has not been reduced. The
