@@ -194,3 +194,21 @@ the last full sign-off run, written by ``signoff run signoff/dpd.toml
      - 0 at global routing
      - 0 (router), 0 judged by sign-off's deck
      - 8,501.6 cells, 4,213.4 macros
+   * - r19b
+     - r19's tree; ``make report-clock-layers`` (939bcf7)
+     - global routing (clock trunks on M4 up, M5 up, M5 up with the trunk rule)
+     - -52.0 / -243.2 / -309.3 before repair (slow corner)
+     - not recorded
+     - not judged
+     - not recorded
+     - not routed
+     - not recorded
+   * - r20
+     - 3e8f76f, clean checkout, empty build (stage sources as ff2b1c1)
+     - GDS and full sign-off (SIGNOFF PASS), the same layout as r19
+     - +10.4 (sign-off, SS, clk_core)
+     - 0
+     - +3.4 (shift, FF); +8.4 (func, FF)
+     - 0 at global routing
+     - 0 (router), 0 judged by sign-off's deck
+     - 8,501.6 cells, 4,213.4 macros
