@@ -738,19 +738,19 @@ the FIFO write is visible.
      - 0 (testbench, workload run)
    * - data to lane clock at the pins
      - ±120 ps
-     - -35.3 to -3.7 ps at SS, -11.7 to +2.0 ps at FF (run r19, routed; -6.6 to +21.2 ps at SS in run r15, before the LVT data chains)
+     - -35.3 to -3.7 ps at SS, -11.7 to +2.0 ps at FF (runs r19 and r21, routed; -6.6 to +21.2 ps at SS in run r15, before the LVT data chains)
    * - clk_core skew
      - 80 ps
-     - 68.6 ps at SS, 43.1 ps at FF (run r19, routed; 109.7 ps in run r09, 259.9 ps in run r07)
+     - 68.6 ps at SS, 43.1 ps at FF (runs r19 and r21, routed; 109.7 ps in run r09, 259.9 ps in run r07)
    * - insertion delay of clk_core, clk_tx and clk_obs
      - 350 ps
-     - 329.5, 194.9 and 218.6 ps at SS (run r19, routed; clk_core 381.7 ps in run r09)
+     - 329.5, 194.9 and 218.6 ps at SS (runs r19 and r21, routed; clk_core 381.7 ps in run r09)
    * - SLVT share of cells
      - 35%
-     - 10.66% (run r19, routed)
+     - 10.86% (run r21, routed; 10.66% in run r19, before the ECO's setup swaps)
    * - static IR drop per rail
      - 2.5%
-     - 1.45%, fed at the M9 crossings (run r19, sign-off, estimate)
+     - 1.45%, fed at the M9 crossings (runs r19 and r21, sign-off, estimate)
 
 RTL freeze
 ==========
@@ -758,6 +758,6 @@ RTL freeze
 The RTL is frozen from the commit that adds this section. The content of
 ``rtl/`` has not changed since commit f9aee57, and it passed the bench,
 mutants, coverage, gate-level simulation and equivalence checks of sign-off
-in runs r07, r09, r11 and r15 to r19. A later change to the RTL needs a reason from a report, a review
+in runs r07, r09, r11 and r15 to r21. A later change to the RTL needs a reason from a report, a review
 or a failing test. The die outline that 53% starting utilization gave is
 213.84 x 106.92 µm (22,863.8 µm²), with a core of 211.68 x 104.76 µm.

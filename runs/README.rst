@@ -212,3 +212,12 @@ the last full sign-off run, written by ``signoff run signoff/dpd.toml
      - 0 at global routing
      - 0 (router), 0 judged by sign-off's deck
      - 8,501.6 cells, 4,213.4 macros
+   * - r21
+     - dffc0e6; r20's checkout and build from the ECO stage on
+     - GDS and full sign-off (SIGNOFF PASS, and with --release)
+     - +24.1 (sign-off, SS, clk_core)
+     - 0
+     - +8.4 (func and shift, FF)
+     - 0 at global routing
+     - 0 (router), 0 judged by sign-off's deck
+     - 8,501.6 cells, 4,213.4 macros

@@ -10,12 +10,12 @@ dpd,core_area_um2,22175.6
 dpd,die_area_um2,22863.8
 dpd,excepted_endpoints,610
 dpd,exceptions,24
-dpd,hold_slack_ns,0.003389
+dpd,hold_slack_ns,0.008434
 dpd,max_delays_ns,0.892857
 dpd,multicycles,-1
 dpd,period_ns,0.892857
-dpd,power_mw,79.6755
-dpd,setup_slack_ns,0.010429
+dpd,power_mw,79.6983
+dpd,setup_slack_ns,0.024094
 dpd,synth_cells,54706
 dpd,timed_endpoints,30580
 dpd,wire_length_um,354153

@@ -17,47 +17,54 @@ Routed layout of run r19, as drawn by the flow's final report (reduced).
 
 ## Status
 
-The block is **signed off**: in run r19, `make signoff NUM_CORES=8` from a
-clean checkout of commit ff2b1c1 with an empty build folder, `signoff run
-signoff/dpd.toml --record` ends in **SIGNOFF PASS** (28 checks passed;
-frozen, antenna, rebuilt, levels, faults and record not applicable), and
-every one of the project's own checks passes (`runs/r19_release_build.rst`).
-Every stage source of r19 is that of the current commit in content (later
-commits change comments and documents only). The figures below come from
-r19; `runs/signoff.csv` holds the figures that sign-off recorded for it.
+The block is **signed off**: in run r21, `signoff run signoff/dpd.toml
+--record` ends in **SIGNOFF PASS** (28 checks passed; frozen, antenna,
+rebuilt, levels, faults and record not applicable), every one of the
+project's own checks passes, and `signoff run --release` passes too
+(`runs/r21_eco_margins.rst`). Run r21 is `make signoff NUM_CORES=8` in run
+r20's checkout and build, pulled to commit dffc0e6: its stages through
+detailed routing are r20's, built from a clean checkout of 3e8f76f with an
+empty build folder, and the ECO stage and everything after it were rebuilt
+from dffc0e6's sources. Every stage source of dffc0e6 is that of the
+current commit in content (later commits change comments, documents and
+the project's own row in `signoff/pending`, which sign-off does not judge;
+`signoff run --release` with that row passed on r21's build as well). The figures below come from r21; `runs/signoff.csv` holds the figures
+that sign-off recorded for it.
 
-Run r17 (`runs/r17_capture_branch.rst`) first gave the observation capture
-flops their own clk_obs branch, with run r16's LVT DAC data chains
-(`runs/r16_lane_lvt.rst`), and run r18 rebuilt r17 cell for cell from a clean
-checkout (`runs/r18_clean_rebuild.rst`). r19 differs from them by the order in
-which each fence's cells are added to its group, now by name so that the
-databases repeat (bit-identical through global placement in two builds); its
-legalized placement and everything after
-it are a layout of their own. The RTL is frozen (below).
+Run r20 (`runs/r20_repeat_build.rst`) rebuilt run r19 from a clean checkout
+and gave its placement, tree, detailed route and final database byte for
+byte and the same sign-off figures, so the flow repeats itself at eight
+threads. r21 keeps that layout and adds two threshold-swap steps to the
+routed-block ECO, which change no wire: a setup margin of 25 ps (127 swaps)
+and a hold step in sign-off's own modes, one corner a session, which gives
+the one shift-mode endpoint under 8 ps at FF an RVT launch flop. Functional
+setup at SS went from +10.4 to +24.1 ps and shift-mode hold at FF from +3.4
+to +8.4 ps. The layout picture is r19's, which r21 shares but for the cells'
+threshold flavours. The RTL is frozen (below).
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| clk_core 1.12 GHz, setup at SS with 5% OCV and 3% uncertainty | met: +10.4 ps at SS, +36.6 ps at TT, +39.6 ps at FF (functional mode, every path group; r15's +2.1 ps at SS was a DAC lane window, moved by r16); shift mode +859.8 ps at SS | r19, sign-off |
-| hold 8 ps uncertainty, every corner and mode | met: functional +28.8 ps SS, +15.5 ps TT, +8.4 ps FF; shift +15.9 ps SS, +9.4 ps TT, +3.4 ps FF (r17: +8.5 ps at FF in both modes) | r19, sign-off |
-| clk_cfg, clk_tx, clk_obs, crossings, lane pins, port-register skew | met (port skew 43.5 ps, scan_clk in shift mode, limit 500 ps; the capture flops are listed as clocked apart for their pin window) | r19, sign-off |
-| clock slew 60 ps at TT | met: 46.2 ps | r19, sign-off |
-| signal slew 320 ps, capacitance | met | r19, sign-off |
-| about 52,000 cells | 54,706 at synthesis (49,826 logic cells), 64,156 placed with the tree, repair and hold buffers (taps and fillers not counted) | r19, sign-off |
+| clk_core 1.12 GHz, setup at SS with 5% OCV and 3% uncertainty | met: +24.1 ps at SS, +36.6 ps at TT, +39.6 ps at FF (functional mode, every path group; r19: +10.4 ps at SS, before the ECO's setup margin of 25 ps); shift mode +859.8 ps at SS | r21, sign-off |
+| hold 8 ps uncertainty, every corner and mode | met: functional +28.8 ps SS, +15.5 ps TT, +8.4 ps FF; shift +15.9 ps SS, +11.4 ps TT, +8.4 ps FF (r19: +3.4 ps in shift mode at FF, before the ECO's hold step) | r21, sign-off |
+| clk_cfg, clk_tx, clk_obs, crossings, lane pins, port-register skew | met (port skew 43.5 ps, scan_clk in shift mode, limit 500 ps; the capture flops are listed as clocked apart for their pin window) | r21, sign-off |
+| clock slew 60 ps at TT | met: 46.2 ps | r21, sign-off |
+| signal slew 320 ps, capacitance | met | r21, sign-off |
+| about 52,000 cells | 54,706 at synthesis (49,826 logic cells), 64,156 placed with the tree, repair and hold buffers (taps and fillers not counted) | r21, sign-off |
 | input port to lane FIFO write at most 24 clk_core cycles | 21 cycles on every antenna | datapath unit bench |
 | one antenna-sample per cycle (peak 1000 beats per 1000 cycles) | 1000 | testbench workload run |
 | no stall at 4 x 245.76 MS/s | 0 stall cycles | testbench workload run |
-| outline 2:1, long edge south, 53% starting utilization | 213.84 x 106.92 µm (22,863.8 µm²), 53.57% with taps, 52.92% without | r19 |
+| outline 2:1, long edge south, 53% starting utilization | 213.84 x 106.92 µm (22,863.8 µm²), 53.57% with taps, 52.92% without | r21 |
 | placed clk_core within about 5% of the period at SS | met: -4.4 ps (0.5% of the period); -99.4 ps in r11 without the placement repair | r15, `make report-place` |
-| SLVT at most 35% of cells | 10.66% | r19, routed |
-| DAC data within ±120 ps of its lane clock | -35.3 to -3.7 ps (SS), -11.7 to +2.0 ps (FF); window slack setup +32.6 ps and hold +46.5 ps at SS (r15: +2.1 and +70.9) | r19, routed, sign-off SPEF |
-| clk_core skew 80 ps, insertion 350 ps | met: insertion 329.5 ps, skew 68.6 ps at SS (211.0 ps and 43.1 ps at FF) | r19, routed, sign-off SPEF |
-| clk_tx and clk_obs insertion 350 ps | 194.9 ps and 218.6 ps at SS | r19, routed, sign-off SPEF |
-| observation capture flops on the first clk_obs branch, 100 to 200 ps from the pin | met, at the lower end: one buffer from the root multiplexer at the pin, 94.0 to 97.1 ps at SS, 48.4 to 54.0 ps at FF (r15: 204.1 to 217.8 ps at SS, on the tree's leaves) | r19, routed, sign-off SPEF |
-| clk_cfg within 30 ps of clk_core at the crossings | met: 13.2 ps later at SS, 0.3 ps later at FF | r19, routed, sign-off SPEF |
-| static IR drop 2.5% per rail, fed at the M9 crossings | 1.45% (10.1 mV), estimate (typical-only SRAM views) | r19, sign-off |
-| power on the sustained workload | 79.7 mW at TT, 49.5 mW of it in the SRAMs, estimate | r19, sign-off |
-| signal routing on M1 to M7 | routed on M2 to M7, no routing or DRC marker judged by sign-off | r19, sign-off |
-| line and branch coverage 90% | 99.4% of lines, 99.1% of branches (sign-off); 93.5% and 97.8% in the project's Verilator count | r19, sign-off; `make coverage` |
+| SLVT at most 35% of cells | 10.86% (r19: 10.66%, before the ECO's 127 setup swaps) | r21, routed |
+| DAC data within ±120 ps of its lane clock | -35.3 to -3.7 ps (SS), -11.7 to +2.0 ps (FF); window slack setup +32.6 ps and hold +46.5 ps at SS (r15: +2.1 and +70.9) | r21, routed, sign-off SPEF |
+| clk_core skew 80 ps, insertion 350 ps | met: insertion 329.5 ps, skew 68.6 ps at SS (211.0 ps and 43.1 ps at FF) | r21, routed, sign-off SPEF |
+| clk_tx and clk_obs insertion 350 ps | 194.9 ps and 218.6 ps at SS | r21, routed, sign-off SPEF |
+| observation capture flops on the first clk_obs branch, 100 to 200 ps from the pin | met, at the lower end: one buffer from the root multiplexer at the pin, 94.0 to 97.1 ps at SS, 48.4 to 54.0 ps at FF (r15: 204.1 to 217.8 ps at SS, on the tree's leaves) | r21, routed, sign-off SPEF |
+| clk_cfg within 30 ps of clk_core at the crossings | met: 13.2 ps later at SS, 0.3 ps later at FF | r21, routed, sign-off SPEF |
+| static IR drop 2.5% per rail, fed at the M9 crossings | 1.45% (10.1 mV), estimate (typical-only SRAM views) | r21, sign-off |
+| power on the sustained workload | 79.7 mW at TT, 49.5 mW of it in the SRAMs, estimate | r21, sign-off |
+| signal routing on M1 to M7 | routed on M2 to M7, no routing or DRC marker judged by sign-off | r21, sign-off |
+| line and branch coverage 90% | 99.4% of lines, 99.1% of branches (sign-off); 93.5% and 97.8% in the project's Verilator count | r21, sign-off; `make coverage` |
 
 Runs r11 and r15 closed what run r09 left open. Each SRAM pair's clock buffer
 stands between the pair's two clock pins, which took clk_core's insertion from
@@ -65,7 +72,7 @@ stands between the pair's two clock pins, which took clk_core's insertion from
 delay buffers ahead of the clk_obs and clk_tx multiplexers in test mode, so
 that it reaches every domain together, which closed shift-mode hold (-36.8 ps
 at FF in r09). Clock nets whose slew the estimate puts over 40 ps are split
-(worst clock-pin slew 46.2 ps in r19, 60.64 ps in r09). A 15% slew margin
+(worst clock-pin slew 46.2 ps in r19 and r21, 60.64 ps in r09). A 15% slew margin
 and, from r15, a fanout limit of 32 in the repair after global placement
 removed the signal slew misses (53 pins in r09; in r11 the loads of one buffer
 driving 86 gates). A setup repair at placement brings the placed design within
@@ -83,12 +90,19 @@ the top-level testbench (nine runs; three surviving mutants argued in
 bench's same-edge assertion, the four-state reset check, the scan shift
 simulation of the final netlist, the DAC lane windows, clk_core insertion and
 skew, the clk_cfg balance, the observation capture branch, the SLVT share,
-placed timing and the outline.
+placed timing, the outline, and a repeat of the whole flow from a clean
+checkout (r20).
 
-What is open or thin: `signoff/pending` is empty. Functional setup at SS
-(+10.4 ps, clk_core) and hold at FF (+8.4 ps functional, +3.4 ps in shift
-mode on a clk_core to clk_cfg path that shift mode times on scan_clk) have
-little margin; r17's layout had +8.5 ps in both modes. The plan's clock
+What is open or thin: `signoff/pending` holds one row of the project's own,
+on the specification's limits rather than the design: the locked limit sets
+`cells = 104000`, twice the requirements' estimate of about 52,000 cells,
+and sign-off reads that setting as the planned size ("49826 of the 104000
+cells planned") and bounds synthesis at 1.5 times it; the design's 54,706
+cells at synthesis lie within 1.5 times either figure. No row of sign-off's
+own checks is pending. The margins are now
++24.1 ps of functional setup at SS and +8.4 ps of hold at FF in both modes
+(r21); hold inside the block may read 4 to 6 ps worse in flat timing at the
+SoC's top, which that leaves room for. The plan's clock
 routing on M5 to M7 with a double-width trunk rule is not followed: the
 trunks route from M4 up (the platform's setting; 95% of their wire on M4 to
 M7 in r19) and the leaf nets on any layer. Tried up to global routing in
@@ -98,16 +112,15 @@ which block M1 to M4, and signal nets between the SRAM pairs' channels go
 round the SRAM row on M2 and M3, 128 to 152 µm of route for pins 14 to 20 µm
 apart (`runs/r19b_clock_layer_cause.rst`). It stays off
 (`CLOCK_ROUTING_HOOK=1` turns it on); a layer range that leaves the tracks
-over the SRAMs free was not tried. Of r19's
-7,016 hold buffers (the tree and global-routing stages), 4,422 end only on
+over the SRAMs free was not tried. Of r21's
+7,016 hold buffers (the tree and global-routing stages, as in r19), 4,422 end only on
 scan inputs and serve shift mode alone, 1,911 serve functional paths and 683
 both (`make report-hold`); the shift-only share has not been reduced. The
 routed-block ECO that splits a net (run r13, `make eco-slew`) did not
-converge and is not part of the flow. Repeatability: run r18 rebuilt r17's
-layout cell for cell from a clean checkout, with databases that differed in
-bytes only, by the order of each fence's cells; from commit 7c2b50a that
-order is by name, and two builds through global placement at four threads
-were then bit-identical, but no two routed runs of it have been compared.
+converge and is not part of the flow. Repeatability: run r20 rebuilt r19
+from a clean checkout at eight threads byte for byte through the final
+database, with the same sign-off figures; repeatability at another thread
+count was not tried, and r21's stages from the ECO on ran once.
 SRAM figures rest on typical-only views and are estimates.
 
 ### Placed design
@@ -134,7 +147,7 @@ The lane clocks are judged one corner at a time at the pins (table above).
 The RTL is frozen at the commit that declares it in this README and in the
 specification; `rtl/` has not changed in content since commit f9aee57, and
 it passes the bench, mutants, coverage, gate-level simulation and equivalence
-checks of runs r07, r09, r11 and r15 to r19. A later RTL change needs a reason from a report, a review
+checks of runs r07, r09, r11 and r15 to r21. A later RTL change needs a reason from a report, a review
 or a failing test. The outline at 53% starting utilization is 213.84 x 106.92
 µm, 22,863.8 µm².
 
