@@ -33,10 +33,23 @@ eco: $(FLOW_RESULTS)/5_route.odb
 final: $(FLOW_RESULTS)/6_final.odb
 gds: $(FLOW_RESULTS)/6_final.gds
 
+# Flow settings
+# Every stage reads the settings of flow/config.mk, flow/synth.mk and this file, so a change to their content
+# reruns the flow from synthesis. The stamp holds their checksums and is rewritten only when one changes,
+# so a new date alone (a fresh checkout, a pull) reruns nothing.
+FLOW_SETTINGS := flow/config.mk flow/synth.mk flow/flow.mk
+FLOW_SETTINGS_STAMP := $(FLOW_WORK)/settings.sha256
+$(FLOW_SETTINGS_STAMP): flow-settings-force
+	@mkdir -p $(@D)
+	@sha256sum $(FLOW_SETTINGS) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "flow settings changed: $(FLOW_SETTINGS)"; fi
+.PHONY: flow-settings-force
+flow-settings-force:
+
 # Synthesis
 # The stock synth target also reruns Yosys when the constraints change, so the steps are called directly.
-# Only the RTL and the synthesis settings rerun it.
-$(FLOW_RESULTS)/1_synth.odb: $(wildcard rtl/*.sv) flow/synth.mk
+# Only the RTL and the flow settings rerun it.
+$(FLOW_RESULTS)/1_synth.odb: $(wildcard rtl/*.sv) $(FLOW_SETTINGS_STAMP)
 	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
 
 # Floorplan parameters

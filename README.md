@@ -121,12 +121,13 @@ converge and is not part of the flow. Repeatability: run r20 rebuilt r19
 from a clean checkout at eight threads byte for byte through the final
 database, with the same sign-off figures; repeatability at another thread
 count was not tried, and r21's stages from the ECO on ran once.
-SRAM figures rest on typical-only views and are estimates. A weakness of
-the build: `flow/config.mk` is not a prerequisite of the stages, so a change
-to it alone (a margin, a layer, a density) reruns no stage; run r21 reran the
-ECO stage because its scripts changed too. After a change to that file,
-rerun the stages it touches by hand or start from an empty build folder, as
-`make signoff` from a clean checkout does.
+SRAM figures rest on typical-only views and are estimates. Up to commit ef67ada
+the flow settings (`flow/config.mk`, `flow/synth.mk`, `flow/flow.mk`) were no
+prerequisite of the stages, so a change to them alone reran no stage (run
+r21 reran the ECO stage, which read the new setup margin, because its
+scripts changed too). From the next commit a checksum of the three files
+is a prerequisite of synthesis, so a change to their content reruns the
+whole flow and a new date alone reruns nothing; no full run has used it yet.
 
 ### Placed design
 
