@@ -26,8 +26,10 @@ r20's checkout and build, pulled to commit dffc0e6: its stages through
 detailed routing are r20's, built from a clean checkout of 3e8f76f with an
 empty build folder, and the ECO stage and everything after it were rebuilt
 from dffc0e6's sources. Every stage source of dffc0e6 is that of the
-current commit in content (later commits change comments, documents and
-the project's own row in `signoff/pending`, which sign-off does not judge;
+current commit in content (later commits change comments, documents, the
+project's own row in `signoff/pending`, which sign-off does not judge, and
+the build's prerequisites: commit 9f13635 makes synthesis wait on a checksum
+of the flow settings and changes no stage's recipe or script;
 `signoff run --release` with that row passed on r21's build as well). The figures below come from r21; `runs/signoff.csv` holds the figures
 that sign-off recorded for it.
 
