@@ -565,8 +565,9 @@ run r17 (+40.6 and +81.4 ps at FF).
 The converter delays its clock by a quarter period (509 ps) and samples in the
 middle of each 1,017 ps bit, so the budget of ±120 ps between each data bit and
 its lane clock at the pins leaves 389 ps either side for the converter. The
-per-lane table of worst data-to-clock offsets at each corner and edge is to be
-measured on the final layout.
+per-lane table of worst data-to-clock offsets at each corner and edge is
+measured on the final layout by check-lanes: -35.3 to -3.7 ps at SS and -11.7
+to +2.0 ps at FF in runs r19 and r21.
 
 clk_obs
 -------
@@ -619,6 +620,23 @@ centre, so both halves keep their level in the tree (``flow/clock_leaves.tcl``).
 In run r11 it split one clk_obs and one clk_tx net, and the worst register
 clock-pin slew at TT was 38.3 ps (sign-off); in run r15 it split two clk_obs
 nets and one clk_tx net, and the worst was 39.1 ps.
+
+Margins on the routed block
+---------------------------
+
+The routed block's last timing step makes threshold swaps only, which keep
+every cell's outline and pins and so every wire (``make eco``). Setup: on a
+scratch copy that is extracted and routed globally afresh, every endpoint
+under 25 ps at the slow corner gets faster cells. Hold: in sign-off's own
+constraints of each mode, one corner a session, every endpoint under 8 ps at
+the fast corner gets RVT cells on its worst path, unless setup through them
+at the slow corner would fall under 25 ps. 8 ps is more than the 4 to 6 ps by
+which hold inside a block can read worse in flat timing at the SoC's top. The
+hold step matters in shift mode, where the flow leaves scan_clk's
+register-to-D hold unrepaired (its constraints) while sign-off times those D
+pins (design review S13). In run r21 the steps made 127 setup swaps and one
+hold swap: +24.1 ps of functional setup at SS and +8.4 ps of hold at FF in
+both modes, with 10.86% of the cells in SLVT.
 
 Scan
 ====
