@@ -73,7 +73,10 @@ whose figures are the same:
 SIGNOFF PASS, 28 checks passed (frozen, antenna, rebuilt, levels, faults
 and record not applicable), and the project's 11 check steps passed.
 ``signoff run signoff/dpd.toml --release`` on the same build (its own
-output folder) ended in SIGNOFF PASS as well.
+output folder) ended in SIGNOFF PASS as well, with 29 checks passed: the
+record check then compares the run's figures with ``runs/signoff.csv`` and
+passed its 22 items. A second release run with the project's own row in
+``signoff/pending`` (the locked cells limit) also passed.
 
 The worst functional setup at TT and FF is a DAC lane window
 (dac0_data[2]), which the threshold swaps did not touch; the worst hold at
