@@ -221,3 +221,12 @@ the last full sign-off run, written by ``signoff run signoff/dpd.toml
      - 0 at global routing
      - 0 (router), 0 judged by sign-off's deck
      - 8,501.6 cells, 4,213.4 macros
+   * - r22
+     - b297904, clean checkout, empty build
+     - GDS and full sign-off (SIGNOFF PASS), the same layout and figures as r21
+     - +24.1 (sign-off, SS, clk_core)
+     - 0
+     - +8.4 (func and shift, FF)
+     - 0 at global routing
+     - 0 (router), 0 judged by sign-off's deck
+     - 8,501.6 cells, 4,213.4 macros

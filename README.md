@@ -17,21 +17,16 @@ Routed layout of run r19, as drawn by the flow's final report (reduced).
 
 ## Status
 
-The block is **signed off**: in run r21, `signoff run signoff/dpd.toml
---record` ends in **SIGNOFF PASS** (28 checks passed; frozen, antenna,
-rebuilt, levels, faults and record not applicable), every one of the
-project's own checks passes, and `signoff run --release` passes too
-(`runs/r21_eco_margins.rst`). Run r21 is `make signoff NUM_CORES=8` in run
-r20's checkout and build, pulled to commit dffc0e6: its stages through
-detailed routing are r20's, built from a clean checkout of 3e8f76f with an
-empty build folder, and the ECO stage and everything after it were rebuilt
-from dffc0e6's sources. Every stage source of dffc0e6 is that of the
-current commit in content (later commits change comments, documents, the
-project's own row in `signoff/pending`, which sign-off does not judge, and
-the build's prerequisites: commit 9f13635 makes synthesis wait on a checksum
-of the flow settings and changes no stage's recipe or script;
-`signoff run --release` with that row passed on r21's build as well). The figures below come from r21; `runs/signoff.csv` holds the figures
-that sign-off recorded for it.
+The block is **signed off**: in run r22, `make signoff NUM_CORES=8` from a
+clean checkout of commit b297904 with an empty build folder, `signoff run
+signoff/dpd.toml --record` ends in **SIGNOFF PASS** (28 checks passed;
+frozen, antenna, rebuilt, levels, faults and record not applicable) and
+every one of the project's own checks passes (`runs/r22_release_build.rst`).
+r22 rebuilt run r21's layout byte for byte, and on r21's build `signoff run
+--release` passed too, with the project's own row in `signoff/pending`
+(`runs/r21_eco_margins.rst`). Later commits than b297904 change documents
+only. The figures below come from r21 and are r22's as well;
+`runs/signoff.csv` holds the figures that sign-off recorded for them.
 
 Run r20 (`runs/r20_repeat_build.rst`) rebuilt run r19 from a clean checkout
 and gave its placement, tree, detailed route and final database byte for
@@ -46,27 +41,27 @@ threshold flavours. The RTL is frozen (below).
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| clk_core 1.12 GHz, setup at SS with 5% OCV and 3% uncertainty | met: +24.1 ps at SS, +36.6 ps at TT, +39.6 ps at FF (functional mode, every path group; r19: +10.4 ps at SS, before the ECO's setup margin of 25 ps); shift mode +859.8 ps at SS | r21, sign-off |
-| hold 8 ps uncertainty, every corner and mode | met: functional +28.8 ps SS, +15.5 ps TT, +8.4 ps FF; shift +15.9 ps SS, +11.4 ps TT, +8.4 ps FF (r19: +3.4 ps in shift mode at FF, before the ECO's hold step) | r21, sign-off |
-| clk_cfg, clk_tx, clk_obs, crossings, lane pins, port-register skew | met (port skew 43.5 ps, scan_clk in shift mode, limit 500 ps; the capture flops are listed as clocked apart for their pin window) | r21, sign-off |
-| clock slew 60 ps at TT | met: 46.2 ps | r21, sign-off |
-| signal slew 320 ps, capacitance | met | r21, sign-off |
-| about 52,000 cells | 54,706 at synthesis (49,826 logic cells), 64,156 placed with the tree, repair and hold buffers (taps and fillers not counted) | r21, sign-off |
+| clk_core 1.12 GHz, setup at SS with 5% OCV and 3% uncertainty | met: +24.1 ps at SS, +36.6 ps at TT, +39.6 ps at FF (functional mode, every path group; r19: +10.4 ps at SS, before the ECO's setup margin of 25 ps); shift mode +859.8 ps at SS | r21 and r22, sign-off |
+| hold 8 ps uncertainty, every corner and mode | met: functional +28.8 ps SS, +15.5 ps TT, +8.4 ps FF; shift +15.9 ps SS, +11.4 ps TT, +8.4 ps FF (r19: +3.4 ps in shift mode at FF, before the ECO's hold step) | r21 and r22, sign-off |
+| clk_cfg, clk_tx, clk_obs, crossings, lane pins, port-register skew | met (port skew 43.5 ps, scan_clk in shift mode, limit 500 ps; the capture flops are listed as clocked apart for their pin window) | r21 and r22, sign-off |
+| clock slew 60 ps at TT | met: 46.2 ps | r21 and r22, sign-off |
+| signal slew 320 ps, capacitance | met | r21 and r22, sign-off |
+| about 52,000 cells | 54,706 at synthesis (49,826 logic cells), 64,156 placed with the tree, repair and hold buffers (taps and fillers not counted) | r21 and r22, sign-off |
 | input port to lane FIFO write at most 24 clk_core cycles | 21 cycles on every antenna | datapath unit bench |
 | one antenna-sample per cycle (peak 1000 beats per 1000 cycles) | 1000 | testbench workload run |
 | no stall at 4 x 245.76 MS/s | 0 stall cycles | testbench workload run |
-| outline 2:1, long edge south, 53% starting utilization | 213.84 x 106.92 µm (22,863.8 µm²), 53.57% with taps, 52.92% without | r21 |
+| outline 2:1, long edge south, 53% starting utilization | 213.84 x 106.92 µm (22,863.8 µm²), 53.57% with taps, 52.92% without | r21 and r22 |
 | placed clk_core within about 5% of the period at SS | met: -4.4 ps (0.5% of the period); -99.4 ps in r11 without the placement repair | r15, `make report-place` |
-| SLVT at most 35% of cells | 10.86% (r19: 10.66%, before the ECO's 127 setup swaps) | r21, routed |
-| DAC data within ±120 ps of its lane clock | -35.3 to -3.7 ps (SS), -11.7 to +2.0 ps (FF); window slack setup +32.6 ps and hold +46.5 ps at SS (r15: +2.1 and +70.9) | r21, routed, sign-off SPEF |
-| clk_core skew 80 ps, insertion 350 ps | met: insertion 329.5 ps, skew 68.6 ps at SS (211.0 ps and 43.1 ps at FF) | r21, routed, sign-off SPEF |
-| clk_tx and clk_obs insertion 350 ps | 194.9 ps and 218.6 ps at SS | r21, routed, sign-off SPEF |
-| observation capture flops on the first clk_obs branch, 100 to 200 ps from the pin | met, at the lower end: one buffer from the root multiplexer at the pin, 94.0 to 97.1 ps at SS, 48.4 to 54.0 ps at FF (r15: 204.1 to 217.8 ps at SS, on the tree's leaves) | r21, routed, sign-off SPEF |
-| clk_cfg within 30 ps of clk_core at the crossings | met: 13.2 ps later at SS, 0.3 ps later at FF | r21, routed, sign-off SPEF |
-| static IR drop 2.5% per rail, fed at the M9 crossings | 1.45% (10.1 mV), estimate (typical-only SRAM views) | r21, sign-off |
-| power on the sustained workload | 79.7 mW at TT, 49.5 mW of it in the SRAMs, estimate | r21, sign-off |
-| signal routing on M1 to M7 | routed on M2 to M7, no routing or DRC marker judged by sign-off | r21, sign-off |
-| line and branch coverage 90% | 99.4% of lines, 99.1% of branches (sign-off); 93.5% and 97.8% in the project's Verilator count | r21, sign-off; `make coverage` |
+| SLVT at most 35% of cells | 10.86% (r19: 10.66%, before the ECO's 127 setup swaps) | r21 and r22, routed |
+| DAC data within ±120 ps of its lane clock | -35.3 to -3.7 ps (SS), -11.7 to +2.0 ps (FF); window slack setup +32.6 ps and hold +46.5 ps at SS (r15: +2.1 and +70.9) | r21 and r22, routed, sign-off SPEF |
+| clk_core skew 80 ps, insertion 350 ps | met: insertion 329.5 ps, skew 68.6 ps at SS (211.0 ps and 43.1 ps at FF) | r21 and r22, routed, sign-off SPEF |
+| clk_tx and clk_obs insertion 350 ps | 194.9 ps and 218.6 ps at SS | r21 and r22, routed, sign-off SPEF |
+| observation capture flops on the first clk_obs branch, 100 to 200 ps from the pin | met, at the lower end: one buffer from the root multiplexer at the pin, 94.0 to 97.1 ps at SS, 48.4 to 54.0 ps at FF (r15: 204.1 to 217.8 ps at SS, on the tree's leaves) | r21 and r22, routed, sign-off SPEF |
+| clk_cfg within 30 ps of clk_core at the crossings | met: 13.2 ps later at SS, 0.3 ps later at FF | r21 and r22, routed, sign-off SPEF |
+| static IR drop 2.5% per rail, fed at the M9 crossings | 1.45% (10.1 mV), estimate (typical-only SRAM views) | r21 and r22, sign-off |
+| power on the sustained workload | 79.7 mW at TT, 49.5 mW of it in the SRAMs, estimate | r21 and r22, sign-off |
+| signal routing on M1 to M7 | routed on M2 to M7, no routing or DRC marker judged by sign-off | r21 and r22, sign-off |
+| line and branch coverage 90% | 99.4% of lines, 99.1% of branches (sign-off); 93.5% and 97.8% in the project's Verilator count | r21 and r22, sign-off; `make coverage` |
 
 Runs r11 and r15 closed what run r09 left open. Each SRAM pair's clock buffer
 stands between the pair's two clock pins, which took clk_core's insertion from
@@ -121,15 +116,16 @@ both (`make report-hold`); the shift-only share has not been reduced. The
 routed-block ECO that splits a net (run r13, `make eco-slew`) did not
 converge and is not part of the flow. Repeatability: run r20 rebuilt r19
 from a clean checkout at eight threads byte for byte through the final
-database, with the same sign-off figures; repeatability at another thread
-count was not tried, and r21's stages from the ECO on ran once.
+database, with the same sign-off figures, and run r22 did the same for r21;
+repeatability at another thread count was not tried.
 SRAM figures rest on typical-only views and are estimates. Up to commit ef67ada
 the flow settings (`flow/config.mk`, `flow/synth.mk`, `flow/flow.mk`) were no
 prerequisite of the stages, so a change to them alone reran no stage (run
 r21 reran the ECO stage, which read the new setup margin, because its
 scripts changed too). From the next commit a checksum of the three files
 is a prerequisite of synthesis, so a change to their content reruns the
-whole flow and a new date alone reruns nothing; no full run has used it yet.
+whole flow and a new date alone reruns nothing (run r22 was the first full
+run with it).
 
 ### Placed design
 
