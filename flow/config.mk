@@ -83,12 +83,6 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels \
 # The clock muxes select the clock ahead of each reference pin, where the stock path reports never end.
 export SKIP_REPORT_METRICS = 1
 
-# Global route: clock trees on M5 to M7, double-width rule on their trunks (flow/grt_clock.tcl)
-# Off until a routed run shows it (run r10 took it to global routing only); CLOCK_ROUTING_HOOK=1 turns it on.
-ifeq ($(CLOCK_ROUTING_HOOK),1)
-export PRE_GLOBAL_ROUTE_TCL = $(DPD_ROOT)/flow/grt_clock.tcl
-endif
-
 # Timing ECO on the routed block (flow/eco_timing.tcl, flow/eco_hold.tcl)
 # The margins count against the flow's constraints with the block extracted by the platform's rules. On
 # run r07's routed block these gave the sign-off figure of functional setup at the slow corner exactly.
@@ -100,12 +94,6 @@ endif
 # every other corner's setup and hold as before.
 export ECO_SETUP_MARGIN = 25
 export ECO_HOLD_MARGIN = 8
-# Trial stage, make eco-slew (flow/eco_slew_find.tcl, flow/eco_slew_apply.tcl): nets with a pin over
-# 320 ps less the margin get a buffer for each group of loads, placed and routed on the routed database.
-# Not part of make signoff: its detailed route did not converge in run r13.
-export ECO_SLEW_MARGIN = 10
-export ECO_SLEW_GROUP = 24
-export ECO_SLEW_BUFFER = BUFx6f_ASAP7_75t_SL
 
 # Final report
 export PRE_FINAL_REPORT_TCL = $(DPD_ROOT)/flow/final_rc.tcl

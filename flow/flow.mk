@@ -20,8 +20,8 @@ CELL_LEFS := $(ASAP7_LEF)/asap7sc7p5t_28_L_1x_220121a.lef $(ASAP7_LEF)/asap7sc7p
 MACRO_LEFS := $(ASAP7_LEF)/fakeram7_256x32.lef $(ASAP7_LEF)/fakeram_256x64.lef
 CONSTRAINTS := constraints/dpd_flow.sdc constraints/dpd_func.sdc
 
-.PHONY: synth floorplan place cts grt route eco eco-slew final gds handoff ci-flow check-flow check-floorplan report-place \
-        report-clock-layers report-wire-layers flow-clean
+.PHONY: synth floorplan place cts grt route eco final gds handoff ci-flow check-flow check-floorplan report-place \
+        report-wire-layers flow-clean
 
 synth: $(FLOW_RESULTS)/1_synth.odb
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb
@@ -108,11 +108,6 @@ $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_3_fillcell.odb flow/eco_timing.tc
 	    || exit 1; \
 	done
 
-# Trial: split the nets that miss slew on the routed block (not used by the stages below; run r13)
-eco-slew: $(FLOW_RESULTS)/5_route.odb
-	$(ORFS) run RUN_SCRIPT=$(abspath flow/eco_slew_find.tcl) RUN_LOG_NAME_STEM=5_5_eco_slew_find
-	$(ORFS) run RUN_SCRIPT=$(abspath flow/eco_slew_apply.tcl) RUN_LOG_NAME_STEM=5_5_eco_slew_apply
-
 # Metal fill, final report and netlist, then the ECO on net names
 $(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_route.odb flow/eco_names.tcl
 	$(ORFS) do-finish
@@ -154,15 +149,6 @@ report-place: $(FLOW_RESULTS)/3_place.odb
 	  $(ORFS) run RUN_SCRIPT=$(abspath flow/report_placed.tcl) RUN_LOG_NAME_STEM=report_placed_$$corner \
 	    REPORT_ODB=$< REPORT_SDC=$(abspath constraints/dpd_func.sdc) CORNERS=$$corner || exit 1; \
 	done
-
-# Global route of the tree-stage database with the clock trees on M4 up (the flow), M5 up, and M5 up with
-# the trunk rule: worst setup before repair and the detours on its path (run r19b)
-report-clock-layers: $(FLOW_RESULTS)/4_cts.odb
-	for variant in platform m5 m5_ndr; do \
-	  $(ORFS) run RUN_SCRIPT=$(abspath flow/clock_layers_probe.tcl) PROBE_VARIANT=$$variant \
-	    RUN_LOG_NAME_STEM=report_clock_layers_$$variant || exit 1; \
-	done
-	grep -h "^clock layers" $(addprefix $(FLOW_LOGS)/report_clock_layers_,$(addsuffix .log,platform m5 m5_ndr))
 
 # Routed wire by layer, clock and signal nets apart
 report-wire-layers: $(FLOW_RESULTS)/6_final.odb

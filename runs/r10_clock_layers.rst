@@ -50,3 +50,6 @@ setup came out 4.8 ps worse. The hook is therefore off by default
 (``CLOCK_ROUTING_HOOK=1`` turns it on) and the plan's clock routing stays
 open until a routed run shows its effect on the trees' insertion and skew.
 Nothing after global routing of this run is recorded.
+
+The hook and its option were removed from the flow after commit 79bbeed,
+where ``flow/grt_clock.tcl`` last stood.

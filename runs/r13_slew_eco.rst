@@ -51,3 +51,7 @@ ECO attempt had also met.
 What it decided: the routed-block ECO stays threshold swaps only, and the slew
 miss is to be removed before routing. The cause is a fanout that nothing
 limits: run r14 tries a fanout limit for repair at placement.
+
+The trial scripts and the ``make eco-slew`` target were removed from the flow
+after commit 79bbeed, where ``flow/eco_slew_find.tcl`` and
+``flow/eco_slew_apply.tcl`` last stood.

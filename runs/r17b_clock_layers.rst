@@ -57,3 +57,6 @@ saw (357 hold buffers against 272).
 What it decided: the hook stays off (``CLOCK_ROUTING_HOOK=1`` turns it on),
 and the plan's clock routing on M5 to M7 with a double-width trunk rule stays
 open. r17b went no further than global routing.
+
+The hook and its option were removed from the flow after commit 79bbeed,
+where ``flow/grt_clock.tcl`` last stood.

@@ -79,3 +79,8 @@ tracks over the SRAMs that the logic in the pairs' channels needs to cross
 them. A trunk rule or layer range that left the tracks over the SRAMs free
 (for example M5 and up only outside the SRAM row) was not tried. The
 figures are global-route estimates before repair; none of this was routed.
+
+The probe, its target ``make report-clock-layers`` and the hook were removed
+from the flow after commit 79bbeed, where ``flow/clock_layers_probe.tcl`` and
+``flow/grt_clock.tcl`` last stood. ``make report-wire-layers`` stays, since it
+reads the final database.

@@ -107,14 +107,14 @@ runs r10 and r17b, the plan's layers cost setup (-287 ps before repair in
 r17b); run r19b found why: the trunks then take the tracks over the SRAMs,
 which block M1 to M4, and signal nets between the SRAM pairs' channels go
 round the SRAM row on M2 and M3, 128 to 152 µm of route for pins 14 to 20 µm
-apart (`runs/r19b_clock_layer_cause.rst`). It stays off
-(`CLOCK_ROUTING_HOOK=1` turns it on); a layer range that leaves the tracks
-over the SRAMs free was not tried. Of r21's
+apart (`runs/r19b_clock_layer_cause.rst`). The flow keeps the platform's
+layers, and the trial hook and its probe are kept only in the run records; a
+layer range that leaves the tracks over the SRAMs free was not tried. Of r21's
 7,016 hold buffers (the tree and global-routing stages, as in r19), 4,422 end only on
 scan inputs and serve shift mode alone, 1,911 serve functional paths and 683
 both (`make report-hold`); the shift-only share has not been reduced. The
-routed-block ECO that splits a net (run r13, `make eco-slew`) did not
-converge and is not part of the flow. Repeatability: run r20 rebuilt r19
+routed-block ECO that splits a net (run r13) did not converge and is not
+part of the flow. Repeatability: run r20 rebuilt r19
 from a clean checkout at eight threads byte for byte through the final
 database, with the same sign-off figures, and run r22 did the same for r21;
 repeatability at another thread count was not tried.
@@ -170,11 +170,10 @@ Verilog, KLayout's Python module (`$PYTHON_EXE`) and the sign-off command
 | `make cts`, `grt`, `route`, `eco`, `final`, `gds` | the later stages, each restarting from the stage before it; `eco` extracts the routed block, finds threshold swaps for the setup endpoints under 25 ps on a scratch copy, puts the DAC data chains in LVT, and makes the swaps on the routed database without new routing; then, in sign-off's two modes one corner a session, it swaps cells to RVT on each hold endpoint under 8 ps at the fast corner where setup at the slow corner allows (`flow/eco_hold.tcl`) |
 | `make handoff` | the hand-off views in `build/handoff`: GDS, abstract LEF, Liberty timing views written one corner a session, netlist, SPEF for each corner, and the SDC of both modes |
 | `make signoff` | everything from the sources to GDS and the hand-off views, then `signoff run signoff/dpd.toml --record` and the project's own checks |
-| `make eco-slew` | trial only (run r13): splits nets that miss slew on the routed block into `5_5_eco_slew.odb`; no later stage reads it |
-| `PLACE_REPAIR=0`, `FLOW_MAX_FANOUT=N`, `CLOCK_ROUTING_HOOK=1` | flow options: the setup repair at placement and the fanout limit of 32 are on by default (run r15; `PLACE_REPAIR=0` and `FLOW_MAX_FANOUT=0` turn them off); clock nets on M5 to M7 with a double-width trunk rule are off by default (runs r10 and r17b) |
+| `PLACE_REPAIR=0`, `FLOW_MAX_FANOUT=N` | flow options: the setup repair at placement and the fanout limit of 32 are on by default (run r15; `PLACE_REPAIR=0` and `FLOW_MAX_FANOUT=0` turn them off) |
 | `make check-fourstate`, `check-slvt`, `check-utilization`, `check-clocks`, `check-lanes`, `scan-sim`, `coverage` | the project's own checks of the targets that sign-off does not measure |
 | `make report-hold` | the routed block's hold buffers counted by the pins their chains end on (shift mode, functional paths, both); a report |
-| `make report-clock-layers`, `make report-wire-layers` | reports: global route of the tree stage with the clock trunks on the platform's M4 up, on M5 up and on M5 up with the trunk rule (worst setup before repair and the nets it detours; run r19b), and the routed wire by layer for clock trunk, clock leaf and signal nets |
+| `make report-wire-layers` | a report: the routed wire by layer for clock trunk, clock leaf and signal nets |
 | `ODB=... DIGEST=... openroad -no_init -exit scripts/odb_digest.tcl` | a digest of a database's cells, places, connections, guides and wires, to compare two builds of a stage by content |
 
 The test command is `make test`.
