@@ -3,8 +3,8 @@
 kind = "block"
 kit = "asap7"
 
-# planned size: about 52,000 cells, ceiling at twice that
-cells = 104000
+# planned size: about 52,000 cells (sign-off bounds synthesis at 1.5 times this)
+cells = 52000
 
 [limits]
 ir_drop_pct = 2.5
@@ -100,3 +100,8 @@ min = 1000
 [[goal]]
 figure = "bench_sustained_stall_cycles"
 max = 0
+
+# outline at RTL freeze: 213.84 x 106.92 um, 2:1, 53% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 22864

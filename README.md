@@ -90,13 +90,11 @@ skew, the clk_cfg balance, the observation capture branch, the SLVT share,
 placed timing, the outline, and a repeat of the whole flow from a clean
 checkout (r20).
 
-What is open or thin: `signoff/pending` holds one row of the project's own,
-on the specification's limits rather than the design: the locked limit sets
-`cells = 104000`, twice the requirements' estimate of about 52,000 cells,
-and sign-off reads that setting as the planned size ("49826 of the 104000
-cells planned") and bounds synthesis at 1.5 times it; the design's 54,706
-cells at synthesis lie within 1.5 times either figure. No row of sign-off's
-own checks is pending. The margins are now
+What is open or thin: `signoff/pending` is empty. The size limit is the
+specification's planned size of 52,000 cells, which sign-off bounds at 1.5
+times (78,000) at synthesis, and the outline at RTL freeze is a goal of at
+most 22,864 µm²; the design has 54,706 cells at synthesis and a die of
+22,863.8 µm² (r22). The margins are now
 +24.1 ps of functional setup at SS and +8.4 ps of hold at FF in both modes
 (r21); hold inside the block may read 4 to 6 ps worse in flat timing at the
 SoC's top, which that leaves room for. The plan's clock
