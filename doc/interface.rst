@@ -258,7 +258,7 @@ The table gives the effect of each reset asserted alone.
      - datapath flushed; cfr_ready 0; lane and observation FIFOs cleared; lanes send zero until they restart together; a learning pass ends as failed without a swap; TABLE_VALID and ACTIVE_HALF return to 0, so every antenna runs at unity gain until its tables are swapped in again (the table memories keep their contents); table and capture windows answer SLVERR, including an access outstanding when the reset asserts
    * - rst_cfg_n
      - 40 ns
-     - AXI ready and valid outputs 0; registers return to their reset values
+     - AXI ready and valid outputs 0; registers return to their reset values, except TABLE_STATUS, which belongs to the clk_core domain and keeps its value; a write in progress takes effect or not as given below
    * - rst_tx_n
      - 20 clk_tx cycles
      - lanes send zero; lane FIFOs cleared; cfr_ready 0 until the tx side is out of reset and the datapath is empty; samples in flight are dropped at the FIFO write; a learning pass between marking and the end of both captures fails
@@ -271,6 +271,29 @@ synchronized with two plain flip-flops, so cfr_ready and the AXI handshake
 outputs fall from a clock edge two cycles after the reset asserts, in the same
 cycle in which the domain's logic enters reset. No port accepts a transfer while
 the logic behind it is in reset.
+
+When rst_cfg_n asserts alone, let edge r be the first rising clk_cfg edge at
+which it is sampled 0. rst_cfg_n is asynchronous, so a fall within a flop's setup
+and hold window can be sampled at either of the two edges around it. The AXI
+ready and valid outputs are 0 from just after edge r+1. A handshake can
+therefore still complete at edges r and r+1, but a response whose handshake has
+not completed by edge r+1 is never given.
+
+A write in progress takes effect if both its AW and W handshakes completed at an
+edge before r, and otherwise it changes nothing. If the block accepted a read at
+an earlier edge and has not yet raised that read's RVALID when the write's
+handshakes complete, the write waits for the read, and it takes effect only if
+the read's RVALID rose at an edge before r. A write that takes effect is carried
+out in the clk_core domain whether or not its B response is given:
+
+* a table window write lands in the shadow half within the window's access time,
+* TABLE_CONTROL.SWAP swaps the antennas that it would swap without the reset,
+* LEARN_CONTROL.START or ABORT starts or ends a pass as it would without the
+  reset.
+
+A write to any other register is overwritten by its reset value in either case,
+and a read changes nothing. Note that a write whose handshakes complete at edge
+r or r+1 never takes effect, although the block accepts it.
 
 Register map
 ------------
@@ -436,7 +459,7 @@ Requests that meet
    * - capture and capture window read
      - the read answers SLVERR while the pass is busy (see Errors)
    * - reset during an AXI transfer
-     - rst_cfg_n drops the transfer, and a window write that has already reached the memory may or may not land; rst_core_n answers SLVERR to a window access in progress
+     - for rst_cfg_n, see section "Resets"; rst_core_n answers SLVERR to a window access in progress
    * - START while BUSY
      - ignored
    * - START and ABORT in one write
