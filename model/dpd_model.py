@@ -121,11 +121,14 @@ class Config:
         if not 1 <= self.xtalk_taps <= 3:
             raise ValueError("XTALK_TAPS must be 1 to 3")
         if not self.taps:
-            self.taps = [[[(0, 0)] * self.xtalk_taps for _ in (0, 1)] for _ in range(ANTENNAS)]
+            self.clear_taps()
 
         # Leave SRAM contents unknown until written, as in silicon
         if not self.halves:
             self.halves = [[[[None] * TABLE_ENTRIES for _ in (0, 1)] for _ in (0, 1)] for _ in range(ANTENNAS)]
+
+    def clear_taps(self):
+        self.taps = [[[(0, 0)] * self.xtalk_taps for _ in (0, 1)] for _ in range(ANTENNAS)]
 
     def set_tap(self, antenna, side, k, value):
         if k < self.xtalk_taps and (side, antenna - 1 + 2 * side) in neighbours(antenna):
@@ -162,6 +165,20 @@ class Config:
         else:
             raise ValueError(f"the model does not handle a write to 0x{address:04X}")
 
+    def reset_registers(self):
+        """Apply rst_cfg_n alone: the tables, TABLE_VALID and the active halves belong to clk_core."""
+        self.bypass = True
+        self.loop_gain = (UNITY, 0)
+        self.clear_taps()
+
+    def write_cut_by_reset(self, address, data, handshake_edge, reset_edge, read_valid_edge=None):
+        """Apply a write in progress at rst_cfg_n, then the reset, and return whether the write landed."""
+        landed = write_lands(handshake_edge, reset_edge, read_valid_edge)
+        if landed:
+            self.write(address, data)
+        self.reset_registers()
+        return landed
+
     def gains(self, antenna, index, previous_index):
         if self.bypass or not self.table_valid[antenna]:
             return (UNITY, 0), (0, 0)
@@ -170,6 +187,21 @@ class Config:
         if g0 is None or g1 is None:
             raise ValueError(f"antenna {antenna} reads a table entry that was never written")
         return g0, g1
+
+
+# Writes in progress at rst_cfg_n
+
+def write_lands(handshake_edge, reset_edge, read_valid_edge=None):
+    """Return whether a write in progress when rst_cfg_n asserts still takes effect.
+
+    Edges are rising clk_cfg edges. handshake_edge completes the later of the AW and W
+    handshakes, and reset_edge is the first edge that samples rst_cfg_n at 0. When a read
+    accepted at an earlier edge is still being served, read_valid_edge is the edge at which its
+    RVALID rises, and the write waits for it. A read that the reset cuts never raises RVALID,
+    so give it an edge of reset_edge or later.
+    """
+    taken = handshake_edge if read_valid_edge is None else max(handshake_edge, read_valid_edge)
+    return taken < reset_edge
 
 
 # Beat stream

@@ -273,3 +273,48 @@ def test_unity_fill(wrong):
     assert tables[1] == [(0, 0)] * 128
     config.table_valid[2] = True
     assert model.fill(config, 2) == loaded
+
+
+# Writes in progress at rst_cfg_n
+
+def table_address(antenna, tap, entry):
+    return model.TABLE_WINDOW + 0x400 * antenna + 0x200 * tap + 4 * entry
+
+
+@with_wrong_input
+def test_cfg_reset_cuts_table_writes(wrong):
+    # The testbench's sweep: handshakes at edge 2, rst_cfg_n first sampled low at edge n + 2
+    pattern = ""
+    for n in range(8):
+        config = model.Config()
+        config.write(table_address(1, 0, 20), 0x11112222)
+        config.write(table_address(1, 0, 21), 0x33334444)
+        config.write(model.REG_CONFIG, 0)
+        reset_edge = n + 1 if wrong else n + 2
+
+        landed = config.write_cut_by_reset(table_address(1, 0, 20), 0x55556666, 2, reset_edge)
+
+        pattern += "L" if landed else "-"
+        assert config.shadow(1, 0)[20] == ((0x5555, 0x6666) if landed else (0x1111, 0x2222))
+        assert config.shadow(1, 0)[21] == (0x3333, 0x4444)
+        assert config.bypass
+    assert pattern == "-LLLLLLL"
+
+
+@with_wrong_input
+def test_cfg_reset_write_waits_for_read(wrong):
+    # A read accepted first raises RVALID at edge 7, after the write's handshakes at edge 3
+    read_valid_edge = None if wrong else 7
+    assert not model.write_lands(3, 7, read_valid_edge)
+    assert model.write_lands(3, 8, 7)
+    assert not model.write_lands(3, 5, 5)
+
+    # A swap follows the same rule, and TABLE_STATUS survives the reset
+    config = model.Config()
+    config.write(model.REG_TABLE_CONTROL, 0b0100)
+    assert not config.write_cut_by_reset(model.REG_TABLE_CONTROL, 0b0101, 3, 9, 9)
+    assert config.table_valid == [False, False, True, False]
+    assert config.active_half == [0, 0, 1, 0]
+    assert config.write_cut_by_reset(model.REG_TABLE_CONTROL, 0b0101, 3, 9, 8)
+    assert config.table_valid == [True, False, True, False]
+    assert config.active_half == [1, 0, 0, 0]
