@@ -126,6 +126,8 @@ module dpd_tb;
 
   // Clock and reset bookkeeping
   logic [63:0] core_cycle;
+  logic [63:0] cfg_cycle;
+  logic [63:0] cfg_reset_edge;
   logic [1:0]  core_sync;
   logic [1:0]  cfg_sync;
   real    core_reset_since;
@@ -400,19 +402,21 @@ module dpd_tb;
   endfunction
 
   // Register state that rst_cfg_n returns to reset values
-  function automatic void config_reset();
-    for (int a = 0; a < ANTENNAS; a++) begin
+  // TABLE_STATUS belongs to the clk_core domain and keeps its value.
+  function automatic void register_reset();
+    for (int a = 0; a < ANTENNAS; a++)
       for (int side = 0; side < 2; side++)
         for (int k = 0; k < 4; k++) tap_word[a][side][k] = 0;
-      active_half[a] = 0;
-      table_valid[a] = 0;
-      pending_flips[a] = 0;
-      force_cycle[a] = NEVER;
-    end
     model_bypass = 1;
     model_loop_gain = LOOP_GAIN_RESET;
     instant_error_expected = 0;
     underflow_base = underflow_slots;
+  endfunction
+
+  // Register and table state after rst_cfg_n together with rst_core_n
+  function automatic void config_reset();
+    register_reset();
+    core_table_reset();
   endfunction
 
   // Table state that rst_core_n returns to reset values
@@ -879,6 +883,8 @@ module dpd_tb;
     handshake = 0;
     forever begin
       @(posedge clk_cfg);
+      cfg_cycle++;
+      if (rst_cfg_n === 1'b0 && cfg_sync[0] === 1'b1) cfg_reset_edge = cfg_cycle;
       if (judge && handshake && !cfg_sync[1]) fail("an AXI handshake completed while the clk_cfg domain is in reset");
       cfg_sync[1] = cfg_sync[0];
       cfg_sync[0] = rst_cfg_n;
@@ -914,6 +920,7 @@ module dpd_tb;
   logic [31:0] write_data;
   logic [3:0]  write_strobe;
   logic [1:0]  write_response;
+  logic [63:0] write_accept_edge;
   int          write_latency;
   bit          write_dropped;
   bit          read_pending;
@@ -940,6 +947,7 @@ module dpd_tb;
       // Address and data
       write_dropped = 0;
       write_response = 2'bxx;
+      write_accept_edge = NEVER;
       axi_awaddr = write_address;
       axi_awvalid = 1;
       axi_wdata = write_data;
@@ -961,6 +969,7 @@ module dpd_tb;
           data_done = 1;
           axi_wvalid = 0;
         end
+        if (address_done && data_done) write_accept_edge = cfg_cycle;
         cycles++;
         if (rst_cfg_n !== 1'b1 || cycles > AXI_TIMEOUT) begin
           if (rst_cfg_n === 1'b1) fail($sformatf("AXI write to 0x%04h: no AWREADY or WREADY", write_address));
@@ -1290,7 +1299,7 @@ module dpd_tb;
     #(0.3 * core_period);
     rst_cfg_n = 0;
     last_reset_time = $realtime;
-    config_reset();
+    register_reset();
     unchecked_from = core_cycle - 150;
     unchecked_to = core_cycle + 20;
   endtask
@@ -2568,7 +2577,7 @@ module dpd_tb;
     expect_register(REG_LEARN_CONTROL, LEARN_CONTROL_RESET, {what, ": LEARN_CONTROL"});
     expect_register(REG_OBS_DELAY, 32'h0, {what, ": OBS_DELAY"});
     expect_register(REG_LOOP_GAIN, LOOP_GAIN_RESET, {what, ": LOOP_GAIN"});
-    expect_register(REG_TABLE_STATUS, 32'h0, {what, ": TABLE_STATUS"});
+    expect_register(REG_TABLE_STATUS, expected_table_status(), {what, ": TABLE_STATUS"});
     expect_register(REG_LEARN_STATUS, 32'h0, {what, ": LEARN_STATUS"});
     expect_register(REG_UNDERFLOW_COUNT, 32'h0, {what, ": UNDERFLOW_COUNT"});
     for (int a = 0; a < ANTENNAS; a++)
@@ -2636,6 +2645,8 @@ module dpd_tb;
     pulse_obs_reset();
     expect_pass_failure(3, FAIL_OBS_RESET, "rst_obs_n during capture");
     wait_instants(100);
+    swap_tables(4'b0100);
+    confirm_tables("antenna 2 tables before rst_cfg_n");
 
     note("rst_cfg_n alone with a write in progress");
     fork
@@ -2659,17 +2670,23 @@ module dpd_tb;
   endtask
 
   // rst_cfg_n at successive points of a table window write
-  // The write may land or not, and nothing else in the window may change.
+  // No read is in progress, so the write must land exactly when its address and data handshakes
+  // completed before the first clk_cfg edge that samples rst_cfg_n low. Nothing else in the window
+  // may change.
   task automatic cfg_reset_window_writes();
     logic [31:0] value;
     logic [31:0] written;
     logic [31:0] previous;
+    logic [31:0] expected;
     logic [1:0] response;
+    bit must_land;
     int entry;
     int landed;
     string pattern;
+    string expected_pattern;
     landed = 0;
     pattern = "";
+    expected_pattern = "";
     note("rst_cfg_n during table window writes");
     for (int n = 0; n < 8; n++) begin
       entry = 20 + 2 * n;
@@ -2690,18 +2707,24 @@ module dpd_tb;
       cfg_reset_release();
       repeat (2) @(posedge clk_cfg);
 
+      // Expect the outcome from the handshake edge and the reset edge
+      must_land = write_accept_edge < cfg_reset_edge;
+      expected = must_land ? written : previous;
+      expected_pattern = {expected_pattern, must_land ? "L" : "-"};
+      if (must_land) shadow_write(1, 0, entry, written);
+
       // Read the entry and its neighbours in the window
       reg_read(table_address(1, 0, entry), value);
       if (value === written) begin
         landed++;
         pattern = {pattern, "L"};
-        shadow_write(1, 0, entry, written);
-      end else if (value === previous) begin
-        pattern = {pattern, "-"};
       end else begin
-        fail($sformatf("rst_cfg_n %0d during a table write: T0[%0d] reads %08h, expected %08h or %08h",
-                       n, entry, value, previous, written));
+        pattern = {pattern, "-"};
       end
+      if (value !== expected)
+        fail({$sformatf("rst_cfg_n %0d during a table write: T0[%0d] reads %08h, expected %08h", n, entry, value, expected),
+              $sformatf(" (handshakes at clk_cfg edge %0d, rst_cfg_n first sampled low at edge %0d)",
+                        write_accept_edge, cfg_reset_edge)});
       reg_read(table_address(1, 0, entry + 1), value);
       if (value !== (previous ^ 32'h0F0F_0F0F))
         fail($sformatf("rst_cfg_n %0d during a table write: T0[%0d] changed to %08h", n, entry + 1, value));
@@ -2709,8 +2732,8 @@ module dpd_tb;
       if (value !== (previous ^ 32'hF0F0_F0F0))
         fail($sformatf("rst_cfg_n %0d during a table write: T1[%0d] changed to %08h", n, entry, value));
     end
-    note($sformatf("%0d of 8 interrupted table writes landed (%s, rst_cfg_n one clk_cfg cycle later each time)",
-                   landed, pattern));
+    note($sformatf("%0d of 8 interrupted table writes landed (%s, expected %s, rst_cfg_n one clk_cfg cycle later each time)",
+                   landed, pattern, expected_pattern));
   endtask
 
   task automatic assert_all_resets(real offset_ns);
@@ -2855,6 +2878,8 @@ module dpd_tb;
     errors = 0;
     judge = 0;
     core_cycle = 0;
+    cfg_cycle = 0;
+    cfg_reset_edge = 0;
     core_sync = 0;
     cfg_sync = 0;
     core_reset_since = 0.0;
@@ -2900,6 +2925,7 @@ module dpd_tb;
     write_latency = 0;
     read_latency = 0;
     write_dropped = 0;
+    write_accept_edge = NEVER;
     read_dropped = 0;
     unchecked_from = NEVER;
     unchecked_to = 0;
