@@ -385,6 +385,8 @@ foreach {clock mux} {clk_obs u_obs_clock_mux.u_mux clk_tx u_tx_clock_mux.u_mux} 
 }
 
 # Repair setup and hold, then legalize
+source $::env(DPD_ROOT)/flow/scan_restitch.tcl
+estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
 estimate_parasitics -placement

@@ -77,7 +77,7 @@ $(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/3_3_place_gp.odb flow/connect_suppl
 
 # Clock trees with timing repair in the hook
 $(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb flow/cts_prepare.tcl flow/cts_repair.tcl flow/clock_leaves.tcl \
-                            flow/set_rc.tcl
+                            flow/scan_restitch.tcl flow/set_rc.tcl
 	$(ORFS) do-4_1_cts do-4_cts
 
 # Global route with repair and antennas, then detailed route and fill cells
@@ -154,9 +154,10 @@ report-place: $(FLOW_RESULTS)/3_place.odb
 report-wire-layers: $(FLOW_RESULTS)/6_final.odb
 	ODB=$< $(OPENROAD_CHECK) -python scripts/wire_layers.py
 
+# FLOORPLAN_ARGS=--leaf-order holds the chains to the clock leaf order of the tree stage and later.
 check-floorplan:
 	$(OPENROAD_CHECK) -python scripts/check_floorplan.py --config flow/config.mk \
-	  --floorplan $(FLOW_RESULTS)/2_floorplan.odb --placed $(PLACED_ODB)
+	  --floorplan $(FLOW_RESULTS)/2_floorplan.odb --placed $(PLACED_ODB) $(FLOORPLAN_ARGS)
 
 flow-clean:
 	rm -rf $(FLOW_WORK)/results $(FLOW_WORK)/logs $(FLOW_WORK)/reports $(FLOW_WORK)/objects \

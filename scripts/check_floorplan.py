@@ -310,7 +310,23 @@ def reaches_port(net, port):
     return False
 
 
-def check_scan(block, settings):
+def check_leaf_order(chain, members):
+    # Each clock leaf must hold one run of flops in each edge group of a chain
+    links = 0
+    for edge in ("L", "H"):
+        group = [inst for inst in members if inst.getMaster().getName().startswith("SDF" + edge)]
+        leaves = [inst.findITerm("CLK").getNet() for inst in group]
+        names = [net.getName() if net is not None else "" for net in leaves]
+        runs = [name for index, name in enumerate(names) if index == 0 or name != names[index - 1]]
+        links += len(runs) - 1 if runs else 0
+        repeated = sorted({name for name in runs if runs.count(name) > 1})
+        if repeated:
+            fail(f"chain {chain} leaves clock leaf {repeated[0]} and comes back to it "
+                 f"({len(repeated)} leaves split)")
+    return links
+
+
+def check_scan(block, settings, leaf_order):
     first_stage = settings.get("SYNC_FIRST_STAGE")
     if not first_stage:
         fail("SYNC_FIRST_STAGE is not set in the flow settings")
@@ -365,6 +381,8 @@ def check_scan(block, settings):
         if "HL" in edges:
             fail(f"chain {chain} has a falling-edge flop after a rising-edge flop")
         report(f"chain {chain} on {clock}: {len(members)} flops, {edges.count('L')} falling edge")
+        if leaf_order:
+            report(f"chain {chain}: {check_leaf_order(chain, members)} links between clock leaves")
     unchained = set(scan_flops) - on_chain
     if unchained:
         fail(f"{len(unchained)} scan flops are on no chain, for example {sorted(unchained)[0]}")
@@ -378,6 +396,8 @@ def main():
     parser.add_argument("--config", required=True)
     parser.add_argument("--floorplan", required=True)
     parser.add_argument("--placed", required=True)
+    parser.add_argument("--leaf-order", action="store_true",
+                        help="hold each chain to the clock leaf order that the tree stage stitches")
     args = parser.parse_args()
 
     settings = read_config(args.config)
@@ -393,7 +413,7 @@ def main():
     placed = load(args.placed)
     check_layers(placed, settings)
     check_fences(placed)
-    check_scan(placed, settings)
+    check_scan(placed, settings, args.leaf_order)
 
     if failures:
         report(f"{len(failures)} failures")

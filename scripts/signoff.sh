@@ -40,7 +40,8 @@ run_step clocks make --no-print-directory "${make_args[@]}" check-clocks
 run_step lanes make --no-print-directory "${make_args[@]}" check-lanes
 run_step slvt make --no-print-directory "${make_args[@]}" check-slvt
 run_step utilization make --no-print-directory "${make_args[@]}" check-utilization
-run_step floorplan make --no-print-directory "${make_args[@]}" check-floorplan PLACED_ODB=build/flow/results/asap7/dpd/base/6_final.odb
+run_step floorplan make --no-print-directory "${make_args[@]}" check-floorplan \
+  PLACED_ODB=build/flow/results/asap7/dpd/base/6_final.odb FLOORPLAN_ARGS=--leaf-order
 run_step scan make --no-print-directory "${make_args[@]}" scan-sim
 run_step hold-report make --no-print-directory "${make_args[@]}" report-hold
 
