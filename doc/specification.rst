@@ -642,8 +642,11 @@ Scan
 ====
 
 Scan flops replace the plain flops by script after floorplanning, and the
-chains are stitched by location after global placement. There are eight chains,
-from scan_in[N] to scan_out[N]:
+chains are stitched by location after global placement. Once the clock trees
+are built, each domain is stitched again in the order of its clock leaves,
+depth first through the tree, and cut into the same chains, so that
+consecutive flops share a leaf buffer. There are eight chains, from scan_in[N]
+to scan_out[N]:
 
 .. list-table::
    :header-rows: 1
@@ -659,9 +662,14 @@ from scan_in[N] to scan_out[N]:
    * - 7
      - clk_obs
 
-The chains of one domain are balanced in length: in run r07 the five clk_core
-chains hold 1,252 flops each and one more in chain 4, and chains 5, 6 and 7
-hold 301, 361 and 370 flops. No chain ends
+The chains of one domain are balanced in length: the five clk_core chains hold
+1,252 flops each and one more in chain 4, and chains 5, 6 and 7 hold 301, 361
+and 370 flops (runs r07 to r23). Within a chain, the flops of one clock leaf
+stand together, and falling-edge flops come first. A link between two leaves
+has the leaf skew and the derate of the clock paths below their split against
+it, with no logic to cover them, so the leaf order keeps such links to about
+one per leaf (625 of 7,285 links in run r23, against 5,060 when stitched by
+location). No chain ends
 on a synchronizer's first stage, because the scan-out wire would load that flop
 and shorten its resolution time. In shift mode every root multiplexer selects
 scan_clk, the reset synchronizers are bypassed, and every clock gate is enabled
