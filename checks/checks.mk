@@ -4,7 +4,7 @@ CHECKS_RESULTS ?= build/flow/results/asap7/dpd/base
 CHECKS_SPEF ?= build/signoff/dpd/parasitics
 CHECKS_PYTHON ?= $(or $(PYTHON),python3)
 
-.PHONY: check-fourstate check-slvt check-utilization check-clocks check-lanes report-hold
+.PHONY: check-fourstate check-slvt check-utilization check-clocks check-lanes report-hold report-hold-paths
 
 # Four-state reset simulation of the RTL
 FOURSTATE_ARGS ?=
@@ -37,3 +37,8 @@ check-lanes:
 HOLD_ODB ?= $(CHECKS_RESULTS)/6_final.odb
 report-hold:
 	bash scripts/checks/run_openroad.sh report-hold -python scripts/checks/hold_buffers.py $(HOLD_ODB)
+
+# Hold buffers by clock pair and path class, with cell area and workload power (a report)
+HOLD_POWER ?= build/signoff/dpd/power/instances.tsv
+report-hold-paths:
+	$(CHECKS_PYTHON) scripts/checks/hold_paths.py $(HOLD_ODB) --spef-dir $(CHECKS_SPEF) --power $(HOLD_POWER)

@@ -44,6 +44,7 @@ run_step floorplan make --no-print-directory "${make_args[@]}" check-floorplan \
   PLACED_ODB=build/flow/results/asap7/dpd/base/6_final.odb FLOORPLAN_ARGS=--leaf-order
 run_step scan make --no-print-directory "${make_args[@]}" scan-sim
 run_step hold-report make --no-print-directory "${make_args[@]}" report-hold
+run_step hold-paths make --no-print-directory "${make_args[@]}" report-hold-paths
 
 # Project checks on the RTL
 run_step fourstate make --no-print-directory check-fourstate

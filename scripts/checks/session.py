@@ -4,7 +4,7 @@ import os
 import shutil
 import subprocess
 
-PROGRESS = ("corner:", "parasitics:", "clocks:", "lanes:", "registers:", "note:", "[ERROR", "Error")
+PROGRESS = ("corner:", "parasitics:", "clocks:", "lanes:", "registers:", "holds:", "note:", "[ERROR", "Error")
 
 
 def log_to(name):
