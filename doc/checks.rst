@@ -40,6 +40,14 @@ out, fails.
      - the hold buffers of the routed block, by the pins that each chain of them ends on: only scan inputs (shift mode), no scan input (functional paths), or both
      - none; a report, which fails only when it cannot run or finds no hold buffer
      - ``6_final.odb``
+   * - report-hold-paths
+     - the same hold buffers with their cell area and workload power, and those on functional paths by the clock pair and path class of the worst path through them at FF
+     - none; a report, which fails when it cannot run or a buffer has no power figure
+     - ``6_final.odb``, sign-off's FF SPEF and per-instance power
+   * - check-floorplan
+     - outline, macro places and orientation, pin sides and order, fences, routing layers, and the scan chains (eight, each in one domain, falling-edge flops first, balanced, none on a synchronizer's first stage); with ``FLOORPLAN_ARGS=--leaf-order``, also that each clock leaf forms one run of flops in each chain
+     - the floorplan and scan targets of the specification
+     - ``2_floorplan.odb`` and ``PLACED_ODB`` (``3_3_place_gp.odb`` in CI, ``6_final.odb`` with ``--leaf-order`` in ``make signoff``)
    * - scan-sim
      - every scan chain of the gate netlist, traced and shifted in simulation
      - each chain returns the pattern after exactly its length
