@@ -289,7 +289,7 @@ A reset of one domain alone has these effects:
    * - rst_core_n
      - The datapath is flushed, cfr_ready is low, the lane and observation FIFOs are cleared, and the lanes send zero until they restart together. A learning pass ends as failed without a swap. Table and capture window accesses answer SLVERR, including one outstanding when the reset asserts.
    * - rst_cfg_n
-     - The AXI ready and valid outputs are low and the registers return to their reset values (bypass, taps zero). You assert it only together with the interconnect's reset.
+     - The AXI ready and valid outputs are low and the registers return to their reset values (bypass, taps zero), except TABLE_STATUS, which belongs to the clk_core domain and keeps its value. A write in progress takes effect only if its AW and W handshakes completed before the first clk_cfg edge that samples the reset low ("Dianthus-DPD interface", section "Resets"). You assert it only together with the interconnect's reset.
    * - rst_tx_n
      - The lanes send zero, the lane FIFOs are cleared and samples in flight are dropped at the FIFO write. cfr_ready stays low until the clk_tx side is out of reset and the datapath is empty. A pass between marking and the end of both captures fails.
    * - rst_obs_n
