@@ -261,7 +261,15 @@ def check_fences(block):
     report(f"{len(FENCES)} fences checked")
 
 
-def clock_of(inst, depth=0):
+def driver_of(net, drivers):
+    # A clock net before the tree reaches thousands of pins, so its driver is looked up once per net
+    name = net.getName()
+    if name not in drivers:
+        drivers[name] = next((iterm.getInst() for iterm in net.getITerms() if iterm.isOutputSignal()), None)
+    return drivers[name]
+
+
+def clock_of(inst, drivers, depth=0):
     # Follow the clock pin up through buffers, gates and the root mux to a clock port
     if depth > 30:
         return None
@@ -273,10 +281,10 @@ def clock_of(inst, depth=0):
         for bterm in net.getBTerms():
             if bterm.getName() in CLOCK_PORTS:
                 return bterm.getName()
-        for driver in net.getITerms():
-            if driver.isOutputSignal():
-                return clock_of(driver.getInst(), depth + 1)
-        return None
+        driver = driver_of(net, drivers)
+        if driver is None:
+            return None
+        return clock_of(driver, drivers, depth + 1)
     return None
 
 
@@ -346,6 +354,7 @@ def check_scan(block, settings, leaf_order):
     # Follow each chain from scan_in to scan_out
     on_chain = set()
     lengths = {}
+    drivers = {}
     for chain, clock in enumerate(CHAIN_CLOCKS):
         bterm = block.findBTerm(f"scan_in[{chain}]")
         if bterm is None or bterm.getNet() is None:
@@ -374,7 +383,7 @@ def check_scan(block, settings, leaf_order):
         lengths[chain] = len(members)
 
         # Check the domain and the edge order of the chain
-        clocks = {clock_of(inst) for inst in members}
+        clocks = {clock_of(inst, drivers) for inst in members}
         if clocks != {clock}:
             fail(f"chain {chain} holds flops of {sorted(str(found) for found in clocks)}, expected {clock}")
         edges = "".join("L" if inst.getMaster().getName().startswith("SDFL") else "H" for inst in members)
