@@ -41,6 +41,9 @@ sources=(
 )
 
 # Build one bench per crosstalk tap count
+# The bench's test sequence becomes one C++ function of some 50,000 lines, the same for every tap count,
+# which g++ takes about 30 s to optimize and 6 s to compile plainly. The runs take seconds either way, so
+# the model is compiled without optimization.
 build_bench() {
   local taps=$1
   local dir="$build/taps$taps"
@@ -49,7 +52,7 @@ build_bench() {
   if ! verilator --binary --timing -j 4 --assert \
       -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -Wno-TIMESCALEMOD -Wno-INITIALDLY \
       --x-assign unique --x-initial unique --timescale 1ps/1ps \
-      --top-module engine_tb -GXTALK_TAPS="$taps" --Mdir "$dir" -o engine_tb \
+      --top-module engine_tb -GXTALK_TAPS="$taps" --Mdir "$dir" -o engine_tb -MAKEFLAGS OPT_FAST=-O0 \
       "${sources[@]}" -v "$cells" >"$dir/build.log" 2>&1; then
     tail -n 30 "$dir/build.log"
     echo "engine: build with XTALK_TAPS=$taps failed"
