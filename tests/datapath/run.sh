@@ -32,13 +32,12 @@ sources=(
 passed=0
 failed=0
 
-# Run one build and simulation, and judge its last line
-run() {
+# Judge one finished simulation by its exit code and its last line
+judge() {
   local name=$1
-  shift
+  local code=$2
   local log=$work/$name.log
-  echo "run: $name"
-  if ! "$@" > $log 2>&1; then
+  if [ "$code" != 0 ]; then
     echo "  FAIL: $name exited with an error, see $log"
     failed=$((failed + 1))
     return
@@ -54,72 +53,110 @@ run() {
   fi
 }
 
-mkdir -p $work
-for taps in $tap_counts; do
-  for simulator in $simulators; do
-    case $simulator in
-      verilator)
-        if ! command -v verilator > /dev/null; then
-          echo "FAIL: verilator not found"
-          exit 1
-        fi
-        build=$work/verilator_taps$taps
-        echo "build: verilator, XTALK_TAPS=$taps"
-        if ! verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module dpd_datapath_tb \
-             -GXTALK_TAPS=$taps -Mdir $build -o bench "${sources[@]}" > $work/verilator_taps$taps.build.log 2>&1; then
-          echo "  FAIL: verilator build, see $work/verilator_taps$taps.build.log"
-          failed=$((failed + 1))
-          continue
-        fi
-        run verilator_taps$taps $build/bench "${plusargs[@]}"
-        ;;
-      iverilog)
-        if ! command -v iverilog > /dev/null; then
-          echo "FAIL: iverilog not found"
-          exit 1
-        fi
-        echo "build: iverilog, XTALK_TAPS=$taps"
-        if ! iverilog -g2012 -o $work/iverilog_taps$taps.vvp -s dpd_datapath_tb -Pdpd_datapath_tb.XTALK_TAPS=$taps \
-             "${sources[@]}" > $work/iverilog_taps$taps.build.log 2>&1; then
-          echo "  FAIL: iverilog build, see $work/iverilog_taps$taps.build.log"
-          failed=$((failed + 1))
-          continue
-        fi
-        run iverilog_taps$taps vvp -n $work/iverilog_taps$taps.vvp "${plusargs[@]}"
-        ;;
-      *)
-        echo "FAIL: unknown simulator $simulator"
-        exit 1
-        ;;
-    esac
-  done
-done
+# Run one simulation and judge it
+run() {
+  local name=$1
+  shift
+  echo "run: $name"
+  "$@" > $work/$name.log 2>&1
+  judge $name $?
+}
 
-# Compare the CORDIC stages with the specification vector by vector
+# Build and run one Icarus bench in the background
+# Each job takes one thread, and up to four run at once after the Verilator builds are done. The job's
+# exit code, or the word build for a failed build, goes to NAME.status.
+icarus_jobs=()
+icarus_start() {
+  local name=$1
+  local top=$2
+  shift 2
+  local build_options=()
+  while [ "$1" != "--" ]; do
+    build_options+=("$1")
+    shift
+  done
+  shift
+  while [ $(jobs -rp | wc -l) -ge 4 ]; do
+    wait -n
+  done
+  echo "build and run: iverilog, $name"
+  rm -f $work/$name.status
+  (
+    if ! iverilog -g2012 -o $work/$name.vvp -s $top "${build_options[@]}" > $work/$name.build.log 2>&1; then
+      echo build > $work/$name.status
+      exit
+    fi
+    vvp -n $work/$name.vvp "$@" > $work/$name.log 2>&1
+    echo $? > $work/$name.status
+  ) &
+  icarus_jobs+=($name)
+}
+
+mkdir -p $work
 stage_sources=($rtl/dpd_cordic_stage.sv $root/tests/datapath/cordic_stage_tb.sv)
+
+# Check the simulators
+use_verilator=false
+use_iverilog=false
 for simulator in $simulators; do
   case $simulator in
-    verilator)
-      echo "build: verilator, CORDIC stages"
-      if verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module cordic_stage_tb \
-           -Mdir $work/verilator_stage -o bench "${stage_sources[@]}" > $work/verilator_stage.build.log 2>&1; then
-        run verilator_stage $work/verilator_stage/bench +vectors=1000000
-      else
-        echo "  FAIL: verilator build, see $work/verilator_stage.build.log"
-        failed=$((failed + 1))
-      fi
-      ;;
-    iverilog)
-      echo "build: iverilog, CORDIC stages"
-      if iverilog -g2012 -o $work/iverilog_stage.vvp -s cordic_stage_tb "${stage_sources[@]}" > $work/iverilog_stage.build.log 2>&1; then
-        run iverilog_stage vvp -n $work/iverilog_stage.vvp +vectors=50000
-      else
-        echo "  FAIL: iverilog build, see $work/iverilog_stage.build.log"
-        failed=$((failed + 1))
-      fi
+    verilator) use_verilator=true ;;
+    iverilog) use_iverilog=true ;;
+    *)
+      echo "FAIL: unknown simulator $simulator"
+      exit 1
       ;;
   esac
+  if ! command -v $simulator > /dev/null; then
+    echo "FAIL: $simulator not found"
+    exit 1
+  fi
 done
+
+# Build and run the Verilator benches
+if $use_verilator; then
+  for taps in $tap_counts; do
+    build=$work/verilator_taps$taps
+    echo "build: verilator, XTALK_TAPS=$taps"
+    if ! verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module dpd_datapath_tb \
+         -GXTALK_TAPS=$taps -Mdir $build -o bench "${sources[@]}" > $work/verilator_taps$taps.build.log 2>&1; then
+      echo "  FAIL: verilator build, see $work/verilator_taps$taps.build.log"
+      failed=$((failed + 1))
+      continue
+    fi
+    run verilator_taps$taps $build/bench "${plusargs[@]}"
+  done
+
+  # Compare the CORDIC stages with the specification vector by vector
+  echo "build: verilator, CORDIC stages"
+  if verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module cordic_stage_tb \
+       -Mdir $work/verilator_stage -o bench "${stage_sources[@]}" > $work/verilator_stage.build.log 2>&1; then
+    run verilator_stage $work/verilator_stage/bench +vectors=1000000
+  else
+    echo "  FAIL: verilator build, see $work/verilator_stage.build.log"
+    failed=$((failed + 1))
+  fi
+fi
+
+# Build and run the Icarus benches side by side, then judge them in order
+if $use_iverilog; then
+  for taps in $tap_counts; do
+    icarus_start iverilog_taps$taps dpd_datapath_tb -Pdpd_datapath_tb.XTALK_TAPS=$taps "${sources[@]}" \
+      -- "${plusargs[@]}"
+  done
+  icarus_start iverilog_stage cordic_stage_tb "${stage_sources[@]}" -- +vectors=50000
+  wait
+  for name in "${icarus_jobs[@]}"; do
+    status=$(cat $work/$name.status 2> /dev/null || echo missing)
+    if [ "$status" = build ]; then
+      echo "  FAIL: iverilog build of $name, see $work/$name.build.log"
+      failed=$((failed + 1))
+      continue
+    fi
+    echo "run: $name"
+    judge "$name" "$status"
+  done
+fi
 
 # Check the CORDIC y widths against every reachable value
 echo "build: CORDIC range check"
