@@ -135,14 +135,16 @@ handoff: $(FLOW_RESULTS)/6_final.gds
 	ls -l $(HANDOFF_DIR)
 
 # Checks on the globally placed design, once for each set of constraints
-# The checks look for paths, not slack, so the slow corner alone is read.
+# The checks look for paths, not slack, so the slow corner alone is read. The three sessions read the
+# database side by side with one thread each, and each one's output is printed whole when it ends.
+CHECK_MODES := func shift flow
 check-flow: $(FLOW_RESULTS)/3_3_place_gp.odb
-	status=0; \
-	for mode in func shift flow; do \
-	  $(ORFS) run RUN_SCRIPT=$(abspath flow/check_placed.tcl) RUN_LOG_NAME_STEM=check_placed_$$mode CORNERS=slow \
-	    CHECK_ODB=$< CHECK_SDC=$(abspath constraints)/dpd_$$mode.sdc CHECK_MODE=$$mode || status=1; \
-	done; \
-	exit $$status
+	$(MAKE) --no-print-directory --keep-going --jobs=$(NUM_CORES) --output-sync=target \
+	  $(addprefix check-placed-,$(CHECK_MODES))
+
+check-placed-%: $(FLOW_RESULTS)/3_3_place_gp.odb
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/check_placed.tcl) RUN_LOG_NAME_STEM=check_placed_$* CORNERS=slow \
+	  NUM_CORES=1 CHECK_ODB=$< CHECK_SDC=$(abspath constraints)/dpd_$*.sdc CHECK_MODE=$*
 
 ci-flow: check-flow
 
