@@ -25,7 +25,7 @@ unit-test:
 
 # Sign-off groups that need only the sources
 bench-signoff:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff-bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-bench
 
 # Constraints and taps on the placed database
 early:
