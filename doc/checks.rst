@@ -202,3 +202,120 @@ the flow uses from run r09, so its placed-stage figures read later than the
 flow's own (clk_cfg +32.0 ps off clk_core on run r09's tree stage, where the
 flow's estimate gave +10.4 ps). Its routed figures come from extracted
 parasitics and are not affected.
+
+Time of the CI sequence
+-----------------------
+
+CI runs ``.ci/run`` on a clean checkout. It installs pytest and runs
+``make test``, which prints the wall time of each step. The table gives two
+runs from an empty ``build/`` with NUM_CORES=4, one on commit 6dfabef and one
+on commit 95540ac, which holds every change below. Other jobs shared the
+machine in both runs, at a load average of 5 to 7 in the first and 8 to 12 in
+the second, so you should expect a step to vary by about 10% from run to run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Target
+     - 6dfabef (s)
+     - 95540ac (s)
+   * - model
+     - ``model-test``
+     - 1
+     - 1
+   * - units
+     - ``unit-test``
+     - 311
+     - 172
+   * - signoff-function
+     - ``bench-signoff``
+     - 127
+     - 145
+   * - coverage
+     - ``coverage``
+     - 41
+     - 35
+   * - fourstate
+     - ``check-fourstate``
+     - 23
+     - 24
+   * - flow
+     - ``ci-flow``
+     - 452
+     - 422
+   * - floorplan-check
+     - ``check-floorplan``
+     - 17
+     - 2
+   * - utilization
+     - ``check-utilization``
+     - 1
+     - 1
+   * - early
+     - ``early``
+     - 59
+     - 61
+   * - whole run
+     - ``.ci/run``
+     - 1033
+     - 864
+
+Most of the time goes to work that the project can't shorten without changing
+the block or sign-off. Yosys takes about 100 s on one thread, global placement
+with scan stitching 221 to 235 s, sign-off's mutants 126 to 144 s and
+``signoff run --early`` about 60 s. These changes shortened the rest, and none
+of them changes what a check judges.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Change
+     - Effect in the two runs
+   * - units
+     - The four Icarus runs of the datapath bench build and run side by side,
+       one thread each, after the Verilator runs.
+     - datapath bench 175 s to 103 s
+   * - units
+     - The engine bench is compiled without C++ optimization. Its test
+       sequence is one function of some 50,000 lines, the same for all three
+       tap counts, which g++ took 31 s to optimize each time.
+     - engine bench 114 s to 44 s
+   * - signoff-function
+     - The step also runs sign-off's coverage group, as CI must from RTL
+       freeze on.
+     - about 15 s more
+   * - flow
+     - A copy of ``2_floorplan.odb`` stands in for the stock stages 3_1 and
+       3_2. Every pin is fixed in the floorplan, so they only loaded the
+       database and wrote it back unchanged. ``3_3_place_gp.odb`` is the
+       same file as before (sha1 f8a2466e).
+     - 23 s less
+   * - flow
+     - check-flow runs its three constraint modes side by side, one thread
+       each.
+     - 34 s to 14 s
+   * - floorplan-check
+     - The scan domain check finds the driver of each clock net once. Before
+       the clock tree a clk_core net reaches thousands of pins, and it was
+       searched again for every flop.
+     - 17 s to 2 s
+
+Each changed check was run on a bad input after the change and failed as
+before. check-flow, on a placed block with an unfixed SRAM, a cut VDD pin, irq
+without an output delay and a query of a port that does not exist, gave the
+same failures in each mode as the sessions one after another. check-floorplan,
+on a block whose first chain 0 flop was moved onto a clk_tx clock net,
+reported "chain 0 holds flops of ['clk_core', 'clk_tx'], expected clk_core".
+The datapath bench failed with a latency bound of 10 cycles and on a copy of
+the RTL that does not compile, and the engine bench's perturbed golden table
+still fails in every run.
+
+Every step keeps within four threads. The flow runs with NUM_CORES=4, the
+check-flow sessions take one thread each, and the unit benches use four
+compile jobs or four simulations at a time. Sign-off sets its own
+parallelism, and its function step, timed on its own, averaged about five
+cores. The coverage step still builds its own model beside sign-off's
+coverage group, because the two count differently and the project's count is
+the stricter one.
