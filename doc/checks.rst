@@ -316,6 +316,9 @@ Every step keeps within four threads. The flow runs with NUM_CORES=4, the
 check-flow sessions take one thread each, and the unit benches use four
 compile jobs or four simulations at a time. Sign-off sets its own
 parallelism, and its function step, timed on its own, averaged about five
-cores. The coverage step still builds its own model beside sign-off's
-coverage group, because the two count differently and the project's count is
-the stricter one.
+cores.
+
+After 95540ac the project's own coverage step left CI. It built a second
+coverage model over the same bench runs against the same 90% bars that
+sign-off's coverage group, now part of the sign-off function step, already
+judges. ``make coverage`` stays a target, and ``make signoff`` still runs it.

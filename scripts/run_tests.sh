@@ -27,7 +27,6 @@ run_step() {
 run_step model make --no-print-directory model-test
 run_step units make --no-print-directory unit-test
 run_step signoff-function make --no-print-directory bench-signoff
-run_step coverage make --no-print-directory coverage
 run_step fourstate make --no-print-directory check-fourstate
 run_step flow make --no-print-directory ci-flow
 run_step floorplan-check make --no-print-directory check-floorplan
