@@ -3,40 +3,100 @@ Dianthus-DPD integration notes
 
 Dianthus-DPD is a hard block, ``dpd``, in ASAP7. The chip places eight of
 them, one for each four-element panel column, each with its south edge against
-the digital edge of its converter macro. The outline is 2:1 with the long edge
-south, about 201 × 101 µm (estimate). The LEF of the hand-off gives the final
-figure. The ports, their timing and the registers are given in "Dianthus-DPD
-interface", and the design behind them in "Dianthus-DPD specification".
+the digital edge of its converter macro. The block is 213.84 × 106.92 µm with
+the long edge south, and its core lies 1.08 µm inside every edge (run r22, the
+LEF of the hand-off). The ports, their timing and the registers are given in
+"Dianthus-DPD interface", and the design behind them in "Dianthus-DPD
+specification". Run r22 is the signed-off layout, and every figure below
+comes from it unless another run is named.
 
-Placement and pins
-------------------
+Pins
+----
 
-The south pins follow the converter macro's interleaved pin order (the
+The 82 south pins follow the converter macro's interleaved pin order (the
 specification, section "Pins"), so the lanes, the observation lane, clk_tx and
 the CFR stream connect by abutment or by short straight wires. The AXI4-Lite
-ports, irq, clk_cfg, scan_clk, the resets and the test ports are on the west
-edge. clk_core is the only pin on the north edge, near its centre.
+ports, irq, clk_cfg, scan_clk, the resets and the test ports are 139 pins on
+the west edge, below the SRAM row. clk_core is the only pin on the north edge.
+Each pin is a 24 × 84 nm rectangle at the die edge. The table gives the pins of
+run r22 from its LEF, with the centres measured from the south-west corner.
+Pins in a group stand 1.152 µm apart on the south edge and 0.384 to 0.432 µm
+apart on the west edge.
 
-The block uses M1 to M7 for signals and M7 and M8 for its power mesh, so M9
-and above are left to the SoC.
+.. list-table::
+   :header-rows: 1
 
-CFR source
-----------
+   * - Edge and layer
+     - Pins, in order
+     - Centres (µm)
+   * - south, M5, west to east
+     - dac0_data[0] to dac0_data[3], dac0_clk, dac0_data[4] to dac0_data[7]
+     - x 12.780 to 21.996
+   * -
+     - cfr_data[0] to cfr_data[7]
+     - x 33.708 to 41.772
+   * -
+     - dac1_data[0] to dac1_data[3], dac1_clk, dac1_data[4] to dac1_data[7]
+     - x 53.484 to 62.700
+   * -
+     - cfr_data[8] to cfr_data[15]
+     - x 74.412 to 82.476
+   * -
+     - obs_data[0] to obs_data[3], clk_obs, obs_data[4] to obs_data[7]
+     - x 94.140 to 103.356
+   * -
+     - clk_tx, cfr_valid, cfr_ready, cfr_antenna[0], cfr_antenna[1]
+     - x 115.068 to 119.676
+   * -
+     - cfr_data[16] to cfr_data[23]
+     - x 131.388 to 139.452
+   * -
+     - dac2_data[0] to dac2_data[3], dac2_clk, dac2_data[4] to dac2_data[7]
+     - x 151.164 to 160.380
+   * -
+     - cfr_data[24] to cfr_data[31]
+     - x 172.092 to 180.156
+   * -
+     - dac3_data[0] to dac3_data[3], dac3_clk, dac3_data[4] to dac3_data[7]
+     - x 191.820 to 201.036
+   * - north, M5
+     - clk_core
+     - x 133.740
+   * - west, M4, south to north
+     - scan_out[7] to scan_out[0]
+     - y 5.100 to 7.836
+   * -
+     - scan_in[7] to scan_in[0]
+     - y 8.268 to 11.052
+   * -
+     - scan_en, test_mode, scan_clk
+     - y 11.436 to 12.204
+   * -
+     - rst_obs_n, rst_tx_n, rst_core_n, rst_cfg_n
+     - y 12.636 to 13.788
+   * -
+     - clk_cfg, irq
+     - y 14.220 to 14.604
+   * -
+     - axi_rvalid, axi_rresp[1:0], axi_rready, axi_rdata[31] to axi_rdata[0]
+     - y 14.988 to 28.908
+   * -
+     - axi_arvalid, axi_arready, axi_araddr[15] to axi_araddr[0]
+     - y 29.292 to 36.012
+   * -
+     - axi_bvalid, axi_bresp[1:0], axi_bready
+     - y 36.444 to 37.596
+   * -
+     - axi_wvalid, axi_wstrb[3:0], axi_wready, axi_wdata[31] to axi_wdata[0]
+     - y 38.028 to 52.716
+   * -
+     - axi_awvalid, axi_awready, axi_awaddr[15] to axi_awaddr[0]
+     - y 53.100 to 59.820
 
-The CFR source must send whole instants: four beats carrying antennas 0, 1, 2
-and 3, in that order, in four consecutive cycles. cfr_ready changes only
-between instants, so a source that follows the valid and ready rules never has
-to split one. If an instant arrives broken, the block discards all its beats
-at the lane FIFOs, sets STATUS.INSTANT_ERROR and resumes at the next antenna 0
-beat, and the four lanes stay aligned. Note that the discarded samples still
-enter the canceller and gain-stage history, so the first whole instant after a
-broken one is not the same as it would have been after a clean stream.
-
-At 4 × 245.76 MS/s the stream uses 87.8% of the clk_core cycles, and the block
-accepts it without a stall once running. The lanes underflow whenever the
-source falls behind, and an underflow between the launch of the marked sample
-and the end of both captures fails a learning pass. You must therefore keep the
-stream at its full sample rate from START until the captures end.
+The block routes its signals on M2 to M7, and run r22 has no wire above M7.
+Its power grid uses M1 and M2 followpins, M5 and M6 straps and an M7 and M8
+mesh. The LEF obstructs M1 to M8 over the block, so your routes across it run
+on M9, beside the supply straps that feed it.
 
 Clocks
 ------
@@ -46,29 +106,142 @@ Clocks
 
    * - Clock
      - What the chip must deliver
+     - Mean arrival at the block's registers, SS and FF (r22)
    * - clk_core
      - 1.12 GHz from the SoC PLL, at the north pin
+     - 268.4 ps, 171.9 ps
    * - clk_cfg
      - 560 MHz from the same PLL, with its rising edges aligned at the pins with every second clk_core rising edge
+     - 282.7 ps, 174.3 ps
    * - clk_tx
-     - 491.52 MHz from the converter PLL, at the south pin
+     - 491.52 MHz from the converter PLL, asynchronous to clk_core
+     - 158.4 ps, 100.5 ps
    * - clk_obs
-     - 491.52 MHz forwarded by the observation ADC with its data
+     - 491.52 MHz, forwarded by the observation ADC with its data and asynchronous to every other clock
+     - 188.3 ps, 122.0 ps
    * - scan_clk
      - 100 MHz from the tester, used only while test_mode is 1
+     - 312.9 ps, 200.7 ps in shift mode
 
-clk_cfg and clk_core are timed together inside the block without a
-synchronizer, and the block builds clk_cfg's tree to clk_core's insertion
-delay within 30 ps. Any offset between the two clocks at the pins adds directly
-to the skew of every path between them, so the SoC must deliver them
-phase-aligned. Every clock must run while any reset is asserted.
+clk_cfg and clk_core are timed together inside the block at their fixed 1:2
+phase, without a synchronizer. Any offset between the two at the pins adds
+directly to the skew of every path between them, so you must deliver them
+phase-aligned and time them as related clocks, never as asynchronous ones. The
+block builds clk_cfg's tree to clk_core's arrival at the registers between the
+two domains within 30 ps. In run r22 clk_cfg arrives there 13.2 ps later than
+clk_core at SS and 0.3 ps earlier at FF.
 
-The DAC lanes are edge-aligned. Each data bit leaves within ±120 ps of its lane
-clock at the pins, and the converter delays the lane clock by a quarter period
-(509 ps) to sample in the middle of each bit. The block does not delay the
-clock. The observation lane is centre-aligned, with data valid from 350 ps before
-to 350 ps after each clk_obs edge at the pins, and the block captures it
-without a trimmable delay.
+clk_tx and clk_obs are asynchronous to every other clock. The block bounds
+each crossing to or from them with a ``set_max_delay
+-ignore_clock_latency`` of one clk_core period (892.857 ps) and cuts its hold
+check. It uses no clock groups, and a ``set_clock_groups`` across these clocks
+in your constraints would drop those bounds. Every clock must run while any
+reset is asserted.
+
+Port timing
+-----------
+
+Each dacN_clk is a copy of clk_tx that leaves through the same launch flops,
+XOR and output buffer as its data. Define it at your top as the block does, as
+a generated clock on the block's pin with clk_tx at the block's clk_tx pin as
+master, following both edges, for example::
+
+    create_generated_clock -name clk_lane0 -source [get_pins u_dpd/clk_tx] \
+      -master_clock clk_tx -edges {1 2 3} [get_pins u_dpd/dac0_clk]
+
+The block keeps each data bit within ±120 ps of its lane clock at its pins on
+both edges. In run r22 the offsets are -35.3 to -3.7 ps at SS and -11.7 to
++2.0 ps at FF, and ``lane_offsets.rst`` in the hand-off gives the worst offset
+of each lane, corner and edge. The converter delays the lane clock by a quarter
+period (509 ps) to sample in the middle of each 1,017 ps bit, so your wires
+and the converter's setup and hold share the remaining 389 ps either side.
+Time the lanes flat, with the netlist and SPEF. In the Liberty views of run
+r22 the dacN_clk arcs are written against dacN_clk itself instead of clk_tx,
+and clk_tx has a negative minimum fall insertion delay (-882.8 ps at SS), so
+the abstract does not carry the forwarded clocks.
+
+obs_data is centre-aligned. It must be valid from 350 ps before to 350 ps after
+each clk_obs edge at the block's pins, and the block captures it without a
+trimmable delay. Any skew that your wires add between obs_data and clk_obs
+comes out of the ADC's window.
+
+Apart from the two lanes, the budgets count from the mean arrival of the
+port's clock at the block's registers (table above), not from the clock pin.
+Every port assumes a BUFx4 driver and a 10 fF load. The slack column is the
+block's own, from sign-off's timing of run r22.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Budget in the block's constraints
+     - Worst setup and hold slack in the block (r22)
+   * - cfr_valid, cfr_data, cfr_antenna
+     - clk_core
+     - input delay 0 to 430 ps
+     - +30.5 ps at SS, +26.5 ps at FF
+   * - cfr_ready
+     - clk_core
+     - output delay 0 to 430 ps
+     - +53.3 ps at SS, +70.6 ps at FF
+   * - AXI inputs
+     - clk_cfg
+     - input delay 0 to 800 ps
+     - +299.3 ps at SS, +43.2 ps at FF
+   * - AXI outputs, irq
+     - clk_cfg
+     - output delay 0 to 800 ps
+     - +460.2 ps at SS, +50.5 ps at FF
+   * - rst_tx_n
+     - clk_tx
+     - input delay 0 to 800 ps
+     - +946.6 ps at SS, +38.2 ps at FF
+   * - rst_obs_n
+     - clk_obs
+     - input delay 0 to 800 ps
+     - +969.7 ps at SS, +37.2 ps at FF
+   * - scan_in[N], in functional mode
+     - clock of chain N
+     - input delay 0 to 200 ps
+     - +399.0 ps at SS, +26.4 ps at FF
+   * - scan_out[N], in functional mode
+     - clock of chain N
+     - output delay 0 to 200 ps
+     - +244.0 ps at SS, +70.8 ps at FF
+   * - dacN_data
+     - clk_laneN at the pins, both edges
+     - output delay -120 ps (max) and +120 ps (min)
+     - +32.6 ps and +46.5 ps at SS
+   * - obs_data
+     - clk_obs at the pins, both edges
+     - input delay 350 ps (min) and 667.3 ps (max)
+     - +300.2 ps at FF, +249.8 ps at SS
+   * - rst_core_n, rst_cfg_n
+     - asynchronous
+     - at most 892.857 ps to the synchronizer, no hold check
+     -
+
+The CFR budgets leave the block little setup slack, so your source and its
+wires must meet 430 ps at SS.
+
+CFR source
+----------
+
+The CFR source must send whole instants, each of four beats carrying antennas
+0, 1, 2 and 3 in that order in four consecutive cycles. cfr_ready changes only
+between instants, so a source that follows the valid and ready rules never has
+to split one. If an instant arrives broken, the block discards all its beats
+at the lane FIFOs, sets STATUS.INSTANT_ERROR and resumes at the next antenna 0
+beat, and the four lanes stay aligned. The discarded samples still enter the
+canceller and gain-stage history, so the first whole instant after a broken
+one is not the same as it would have been after a clean stream.
+
+At 4 × 245.76 MS/s the stream uses 87.8% of the clk_core cycles, and the block
+accepts it without a stall once running. The lanes underflow whenever the
+source falls behind, and an underflow between the launch of the marked sample
+and the end of both captures fails a learning pass. Keep the stream at its
+full sample rate from START until the captures end.
 
 Resets
 ------
@@ -86,71 +259,166 @@ Resets
      - asynchronous
      - 40 ns
    * - rst_tx_n
-     - synchronous to clk_tx, input delay 0 to 800 ps
+     - synchronous to clk_tx, asserted and released by a clk_tx flop
      - 20 clk_tx cycles
    * - rst_obs_n
-     - synchronous to clk_obs, input delay 0 to 800 ps
+     - synchronous to clk_obs, asserted and released by a clk_obs flop
      - 20 clk_obs cycles
 
-Assert rst_cfg_n only together with the AXI interconnect's reset, because it
-drops a transfer in progress without a response.
+At power-up, start every clock and assert the four resets together. Release
+rst_core_n and rst_cfg_n, then rst_tx_n and rst_obs_n on their own clocks.
+This is the sequence of the top-level testbench, which also pulses each reset
+alone in traffic and all four together at their minimum lengths
+("Dianthus-DPD top-level testbench", section "Runs"). Assert rst_cfg_n only
+together with the AXI interconnect's reset, because it drops a transfer in
+progress without a response. rst_core_n and rst_cfg_n pass a two-flop
+synchronizer, so their domains enter and leave reset two edges of their clock
+after the pin changes.
 
-rst_tx_n and rst_obs_n must be driven from flops on their own clocks, because
-they define the lane framing. Edge 0 is the first rising edge of clk_tx at which
-rst_tx_n is sampled 1. The I word of every sample leaves after an even-numbered
+rst_tx_n and rst_obs_n define the lane framing, so you must drive them from
+flops on their own clocks within the budgets above. Edge 0 is the first rising
+edge of clk_tx at which the block samples rst_tx_n as 1. With the budget met,
+a release that your flop launches at clk_tx edge k is sampled at edge k+1,
+which is then edge 0. The block passes the release through two flops and
+counts from edge 2. The I word of every sample leaves after an even-numbered
 edge and the Q word after the next edge, so the converter must count from the
-same edge. The observation ADC must in the same way start every I word at an
-even-numbered clk_obs edge counted from the release of rst_obs_n.
+same edge 0. The four lanes start together on one even edge once every lane
+FIFO holds two samples. The observation ADC must in the same way start every
+I word at an even-numbered clk_obs edge, counted from edge 0 of rst_obs_n.
 
 Power
 -----
 
-The supply pins are on M8. The SoC feeds them from M9 straps that cross the M8
-pins at a pitch no wider than 40 µm, and the block's IR analysis assumes
-sources only at those crossings. The block's static drop limit of 2.5% per rail
-covers its own grid from the M8 pins down. Drops in hierarchy levels add, so
-the SoC must budget its M9 grid and feeds separately. The block's analysis
-assumes 1.5 mW for each of the eight 256x32 SRAMs and 3 mW for each of the two
-256x64 SRAMs, with the logic power from the sustained workload's activity (to
-be measured).
-
-Scan
-----
-
-Tie test_mode and scan_en to 0 in functional operation. With test_mode at 1,
-every clock root of the block selects scan_clk, the reset synchronizers are
-bypassed, and scan_en shifts eight chains from scan_in[N] to scan_out[N] at up
-to 100 MHz. Chains 0 to 4 hold the clk_core flops, and chains 5, 6 and 7 the
-clk_cfg, clk_tx and clk_obs flops. In the hand-off of run r07 chains 0 to 3
-hold 1,252 flops, chain 4 holds 1,253, and chains 5, 6 and 7 hold 301, 361 and
-370. Each scan flop has only an inverting output, so a chain inverts at every
-flop, and ``make scan-sim`` traces the parity of each chain. At-speed capture
-is not supported.
-
-Hand-off views
---------------
-
-The Makefile builds every view from the routed database.
+VDD and VSS are pins on M8, ten horizontal straps for each rail, 1.6 µm wide
+at a pitch of 10.8 µm, running from x = 1.08 to 212.76 µm. The VSS straps are
+centred at y = 3.78 µm plus multiples of 10.8 µm, and the VDD straps at
+y = 6.98 µm plus multiples of 10.8 µm. Feed them from M9 straps that cross the
+M8 pins at a pitch no wider than 40 µm for each rail. The block's IR analysis
+(the power sources of ``signoff/dpd.toml``) feeds only at these crossings.
 
 .. list-table::
    :header-rows: 1
 
-   * - View
-     - Content
-   * - GDS
-     - the layout of the block
-   * - LEF
-     - outline, pins and routing blockages
-   * - Liberty
-     - timing abstract at the SS and FF corners, with the port budgets
-   * - netlist
-     - the routed Verilog netlist, with scan chains
-   * - SPEF
-     - extracted parasitics of the routed block
-   * - SDC
-     - one file for the functional mode and one for scan shift
-   * - lane offset table
-     - the worst data-to-clock offset of each DAC lane at each corner and edge
+   * - Rail
+     - M9 strap positions assumed (x, µm)
+     - Feed points
+   * - VDD
+     - 10, 50, 90, 130, 170, 210
+     - 60, on every VDD strap
+   * - VSS
+     - 30, 70, 110, 150, 190
+     - 50, on every VSS strap
 
-The SRAM views of the kit are typical-only, so timing through them in the
-Liberty abstract is an estimate.
+The static drop limit of 2.5% per rail covers the block's own grid from the M8
+pins down. Drops at the levels of the hierarchy add, so this is the block's
+share, and your M9 grid and feeds need a budget of their own. Sign-off
+measured 1.45% (10.1 mV) on VSS and 1.33% (9.28 mV) on VDD in run r22, and
+1.45% in runs r19 and r21. The figure is an estimate. It assumes 1.5 mW for
+each of the eight 256x32 SRAMs and 3 mW for each of the two 256x64 SRAMs, with
+the logic's power from the sustained workload at TT, 79.7 mW in all (run r22,
+estimate). If your straps stand elsewhere or wider apart, the figure does not
+hold.
+
+Hold margin at the top
+----------------------
+
+The routed block's ECO gives every endpoint at least 8 ps of hold at FF in
+sign-off's constraints of both modes, because hold inside a block can read 4
+to 6 ps worse in flat timing at a top than in the block alone. Runs r21 and
+r22 end with +8.4 ps of hold at FF in both modes, so a flat run that reads 4 to
+6 ps worse still leaves +2.4 ps or more. Functional setup at SS ends at
++24.1 ps in the same runs. Both figures count from the block's clock pins, so
+skew that your clock tree adds between clk_core and clk_cfg comes on top.
+
+Scan
+----
+
+Tie test_mode and scan_en to 0 in functional operation. test_mode is static.
+With test_mode at 1, every clock root of the block selects scan_clk and the
+reset synchronizers are bypassed. scan_en at 1 then opens every clock gate
+through its test enable and shifts eight chains from scan_in[N] to scan_out[N]
+at up to 100 MHz. In shift mode the tester drives every input and strobes every
+output within 2,000 ps of scan_clk's mean arrival at the registers. Only shift
+is timed. There is no capture-mode constraint, and at-speed capture is not
+supported.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Domain
+     - Flops in each
+     - Falling-edge flops
+     - scan_out
+   * - 0 to 3
+     - clk_core
+     - 1,252
+     - 0
+     - true
+   * - 4
+     - clk_core
+     - 1,253
+     - 0
+     - inverted
+   * - 5
+     - clk_cfg
+     - 301
+     - 0
+     - inverted
+   * - 6
+     - clk_tx
+     - 361
+     - 36
+     - inverted
+   * - 7
+     - clk_obs
+     - 370
+     - 8
+     - true
+
+The table is the trace of run r22's hand-off netlist, 7,293 scan flops in all.
+Each scan flop has only an inverting output, so a chain inverts at every flop
+and one of odd length returns its pattern inverted. The falling-edge flops
+stand at the head of their chains, so every flop takes one bit per scan_clk
+cycle, and a full load takes 1,253 cycles (12.53 µs at 100 MHz). The 64 first
+stages of the synchronizers are plain flops on no chain. In run r22 ``make
+scan-sim`` shifted a pattern through every chain of the final netlist, and each
+returned it after exactly its length ("Scan shift simulation").
+
+SRAM views
+----------
+
+The kit's SRAM views are typical-only. Every timing, power and IR-drop figure
+that rests on them is an estimate, including the paths through the SRAMs in
+the Liberty views. The block's constraints derate the SRAMs' own delays by 10%,
+where every other cell takes 5% of on-chip variation.
+
+Hand-off views
+--------------
+
+``make handoff`` from a clean checkout builds the block through GDS and writes
+these files into ``build/handoff``. ``make signoff`` rebuilds them the same way
+and then runs sign-off and the project's checks. Run r22 was ``make signoff
+NUM_CORES=8`` from a clean checkout of commit b297904 and rebuilt the
+signed-off layout of run r21 byte for byte. The flow has not been repeated at
+another thread count.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Content
+   * - dpd.gds
+     - the layout of the block
+   * - dpd.lef
+     - outline, pins and obstructions on M1 to M8
+   * - dpd_slow.lib, dpd_fast.lib
+     - timing abstract at SS (0.63 V, 100 °C) and FF (0.77 V, 0 °C), each written in a session of its own corner
+   * - dpd.v
+     - the routed Verilog netlist, with the scan chains
+   * - dpd_slow.spef, dpd_fast.spef
+     - extracted parasitics for each corner. The kit has one set of extraction rules, so in run r22 the two differ only in their date line.
+   * - dpd_func.sdc, dpd_shift.sdc
+     - the constraints of the functional mode and of scan shift, each standing alone without a file from outside the folder
+   * - lane_offsets.rst
+     - the worst data-to-clock offset of each DAC lane at each corner and edge, generated by check-lanes
