@@ -405,8 +405,9 @@ half the row in one clk_core cycle.
 
 With 2 µm halos the row takes about 173 µm and leaves about 28 µm at the east
 end for standard cells. The clk_core pin lies at the centre of the four table
-pairs, which carry most of the clock's SRAM load, about 110 µm from the west
-corner and so within 10 µm of the centre of the edge. Below the row about
+pairs, which carry most of the clock's SRAM load. The capture pair at the west
+end moves the table pairs east, so the pin stands at x = 133.74 µm, 26.8 µm
+east of the centre of the edge (the LEF of run r22). Below the row about
 201 × 56 µm (11,300 µm²) remains for the logic, which the standard cells fill to
 about 57% (estimate).
 
@@ -443,7 +444,7 @@ the observation lane uses the same order with clk_obs. The CFR bytes therefore
 sit between the lanes, and their wires cross the lane launch logic on the way
 north. The fences keep the launch cells at the pins and leave routing channels
 between them for the CFR bytes. The AXI4-Lite ports, irq, clk_cfg, scan_clk,
-the resets and the test ports (138 pins) are on the west edge below the SRAM
+the resets and the test ports (139 pins) are on the west edge below the SRAM
 row. clk_core is the only north pin.
 
 Clocking
