@@ -9,6 +9,7 @@ SIGNOFF_CONFIG := signoff/dpd.toml
 .PHONY: test model-test unit-test bench-signoff early signoff
 
 -include flow/flow.mk
+include flow/handoff.mk
 include checks/checks.mk
 include checks/scan.mk
 include checks/coverage.mk

@@ -20,7 +20,7 @@ CELL_LEFS := $(ASAP7_LEF)/asap7sc7p5t_28_L_1x_220121a.lef $(ASAP7_LEF)/asap7sc7p
 MACRO_LEFS := $(ASAP7_LEF)/fakeram7_256x32.lef $(ASAP7_LEF)/fakeram_256x64.lef
 CONSTRAINTS := constraints/dpd_flow.sdc constraints/dpd_func.sdc
 
-.PHONY: synth floorplan place cts grt route eco final gds handoff ci-flow check-flow check-floorplan report-place \
+.PHONY: synth floorplan place cts grt route eco final gds ci-flow check-flow check-floorplan report-place \
         report-wire-layers flow-clean
 
 synth: $(FLOW_RESULTS)/1_synth.odb
@@ -119,20 +119,6 @@ $(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_route.odb flow/eco_names.tcl
 # Layout stream
 $(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.odb
 	$(ORFS) do-gds
-
-# Hand-off views: layout, abstract, timing views and parasitics for each corner, netlist, constraints
-HANDOFF_DIR := $(abspath $(BUILD)/handoff)
-handoff: $(FLOW_RESULTS)/6_final.gds
-	mkdir -p $(HANDOFF_DIR)
-	cp constraints/dpd_func.sdc $(FLOW_RESULTS)/handoff.sdc
-	for corner in slow fast; do \
-	  $(ORFS) run RUN_SCRIPT=$(abspath flow/handoff.tcl) RUN_LOG_NAME_STEM=handoff_$$corner CORNERS=$$corner \
-	    HANDOFF_DIR=$(HANDOFF_DIR) || exit 1; \
-	done
-	cp $(FLOW_RESULTS)/6_final.gds $(HANDOFF_DIR)/dpd.gds
-	cp $(FLOW_RESULTS)/6_final.v $(HANDOFF_DIR)/dpd.v
-	cp constraints/dpd_func.sdc constraints/dpd_shift.sdc $(HANDOFF_DIR)/
-	ls -l $(HANDOFF_DIR)
 
 # Checks on the globally placed design, once for each set of constraints
 # The checks look for paths, not slack, so the slow corner alone is read. The three sessions read the

@@ -1,0 +1,31 @@
+# Hand-off views
+
+# Kept apart from flow/flow.mk, whose checksum reruns the flow, so that a change here reruns only the
+# hand-off.
+HANDOFF_DIR := $(abspath $(BUILD)/handoff)
+HANDOFF_WORK := $(FLOW_WORK)/handoff
+HANDOFF_SDC_CORNERS := slow typical fast
+
+.PHONY: handoff
+
+# Layout, abstract, parasitics and timing view for each corner, netlist, and constraints by mode and corner
+# The constraints need the parasitics, and the timing views need the constraints, so the three run in
+# that order. The six constraint sessions run side by side on one thread each.
+handoff: $(FLOW_RESULTS)/6_final.gds
+	mkdir -p $(HANDOFF_DIR) $(HANDOFF_WORK)
+	rm -f $(HANDOFF_DIR)/*.sdc $(HANDOFF_DIR)/*.lib $(HANDOFF_DIR)/lane_offsets.rst
+	for corner in slow fast; do \
+	  $(ORFS) run RUN_SCRIPT=$(abspath flow/handoff.tcl) RUN_LOG_NAME_STEM=handoff_parasitics_$$corner \
+	    CORNERS=$$corner HANDOFF_STEP=parasitics HANDOFF_DIR=$(HANDOFF_DIR) || exit 1; \
+	done
+	printf '%s\n' $(foreach mode,func shift,$(addprefix $(mode):,$(HANDOFF_SDC_CORNERS))) | tr : ' ' | \
+	  xargs -L 1 -P $(NUM_CORES) sh -c 'bash flow/handoff_sdc.sh $$0 $$1 $(FLOW_RESULTS) $(HANDOFF_DIR) \
+	    $(FLOW_LOGS) $(HANDOFF_WORK)'
+	for corner in slow fast; do \
+	  $(ORFS) run RUN_SCRIPT=$(abspath flow/handoff.tcl) RUN_LOG_NAME_STEM=handoff_model_$$corner CORNERS=$$corner \
+	    HANDOFF_STEP=model HANDOFF_MODEL_SDC=handoff_model_$$corner.sdc HANDOFF_DIR=$(HANDOFF_DIR) || exit 1; \
+	done
+	cp $(FLOW_RESULTS)/6_final.gds $(HANDOFF_DIR)/dpd.gds
+	cp $(FLOW_RESULTS)/6_final.v $(HANDOFF_DIR)/dpd.v
+	ls -l $(HANDOFF_DIR)
+
