@@ -13,6 +13,7 @@ include flow/handoff.mk
 include checks/checks.mk
 include checks/scan.mk
 include checks/coverage.mk
+include checks/handoff.mk
 
 # Reference model
 model-test:
