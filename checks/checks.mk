@@ -28,10 +28,12 @@ check-clocks:
 
 # Data-to-clock offsets of each DAC lane at the pins
 LANES_ODB ?= $(CHECKS_RESULTS)/6_final.odb
+# A routed block's table is also copied into the hand-off folder, which make handoff empties first.
 LANES_TABLE ?= build/checks/lane_offsets.rst
+LANES_HANDOFF ?= build/handoff
 check-lanes:
 	$(CHECKS_PYTHON) scripts/checks/lanes.py $(LANES_ODB) --spef-dir $(CHECKS_SPEF) --work build/checks/lanes \
-	  --table $(LANES_TABLE)
+	  --table $(LANES_TABLE) --handoff $(LANES_HANDOFF)
 
 # Hold buffers by the mode whose paths they serve (a report; it fails only when it cannot run)
 HOLD_ODB ?= $(CHECKS_RESULTS)/6_final.odb

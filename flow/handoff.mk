@@ -29,3 +29,11 @@ handoff: $(FLOW_RESULTS)/6_final.gds
 	cp $(FLOW_RESULTS)/6_final.v $(HANDOFF_DIR)/dpd.v
 	ls -l $(HANDOFF_DIR)
 
+.PHONY: lane-table
+
+# Lane offset table of the hand-off, as a generated document (make lane-table RUN=r23)
+# check-lanes puts the routed block's table into the hand-off folder after sign-off.
+LANE_TABLE_DOC ?= doc/lane_offsets.rst
+lane-table:
+	$(PYTHON) scripts/handoff_lane_table.py --run "$(RUN)" --handoff $(BUILD)/handoff --odb $(FLOW_RESULTS)/6_final.odb \
+	  --out $(LANE_TABLE_DOC)
