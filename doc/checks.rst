@@ -33,9 +33,17 @@ out, fails.
      - skew 80 ps, insertion 350 ps; capture flops 200 ps
      - ``6_final.odb``
    * - check-lanes
-     - worst data-to-clock offset of each DAC lane at the pins, per corner and clock edge
+     - earliest and latest data-to-clock offset of each DAC lane at the pins, per corner and clock edge
      - ±120 ps
      - ``6_final.odb``
+   * - check-handoff-sdc
+     - each hand-off SDC read back in OpenSTA with the hand-off netlist, SPEF and libraries
+     - no warning while it is read, no unconstrained endpoint or port, worst setup and hold within 0.1 ps of sign-off's
+     - ``build/handoff``, sign-off's ``report.json``
+   * - check-handoff-views
+     - the hand-off LEF against the floorplan, and each timing view against the flat block at the ports
+     - pins on their planned edge, layer and place, supplies on M8, M1 to M7 blocked; slacks within 0.5 ps (inputs, clock insertion) and 3 ps (clock-to-output)
+     - ``build/handoff``
    * - report-hold
      - the hold buffers of the routed block, by the pins that each chain of them ends on: only scan inputs (shift mode), no scan input (functional paths), or both
      - none; a report, which fails only when it cannot run or finds no hold buffer
@@ -66,7 +74,8 @@ with its make variable, for example::
 
 The scripts, their variables and the bad inputs on which each was seen to fail
 are listed in ``scripts/checks/README.rst``, ``tests/fourstate/README.rst``,
-``tests/scan/README.rst`` and ``scripts/coverage/README.rst``. ``make signoff``
+``tests/scan/README.rst``, ``tests/handoff/README.rst`` and
+``scripts/coverage/README.rst``. ``make signoff``
 builds the block from the sources to GDS and the hand-off views, runs sign-off
 and then every check above, with the latency bench of the datapath.
 
@@ -139,11 +148,59 @@ Lane offsets
 check-lanes reads, for each lane, the arrivals at dacN_clk and at the eight
 dacN_data pins, separately for the rising and the falling clk_tx edge. An
 offset is a data bit's arrival minus the lane clock's arrival, late against
-late and early against early, over both transitions of the bit. The table of
-the worst offset per lane, corner and edge is printed and written to
-``build/checks/lane_offsets.rst``. The output delays in the functional SDC
-check the same ±120 ps window in sign-off with on-chip variation, so the table
-is the figure for the hand-off and sign-off stays the judge of the window.
+late and early against early, over both transitions of the bit. The table
+gives each lane at SS and FF on each edge the earliest and latest offset over
+its eight bits, the margin to ±120 ps and the worst bit. It is printed and
+written to ``build/checks/lane_offsets.rst``, and a routed block's table is
+copied into the hand-off as ``build/handoff/lane_offsets.rst``. The output
+delays in the functional SDC check the same ±120 ps window in sign-off with
+on-chip variation, so the table is the figure for the hand-off and sign-off
+stays the judge of the window.
+
+``make lane-table RUN=r23`` copies the hand-off's table into
+``doc/lane_offsets.rst``, whose first line names the generator and the run.
+It refuses a table that lacks a row, is an estimate, lies outside the limit or
+comes from another ``6_final.odb`` than the build's.
+
+Hand-off constraints
+--------------------
+
+check-handoff-sdc reads each of the six hand-off SDC files (functional and
+scan shift mode at SS, TT and FF) in a clean ``sta`` session with only
+``dpd.v``, the corner's SPEF and the kit's and SRAMs' Liberty, four sessions
+side by side. A warning while the file is read, such as a ``get_ports`` that
+finds nothing, fails. Of what ``check_setup`` lists, a forwarded lane clock's
+output, a port or endpoint whose every path has a path delay (the
+asynchronous resets) and a port that the mode's constants block are accepted,
+and anything else fails as unconstrained. The worst setup and hold slack must
+lie within 0.1 ps of the figure in sign-off's ``report.json``, which must have
+been made on the same ``6_final.odb`` and project SDC as the hand-off file
+(both compared by sha256). It therefore runs after sign-off.
+
+Hand-off views
+--------------
+
+check-handoff-views builds a top, ``dpd_top``, that instantiates dpd with
+every port of the hand-off netlist. In ``openroad`` it links that top with the
+kit's technology LEF and ``dpd.lef``, and checks the outline, each signal
+pin's edge, layer and place against the floorplan parameters
+(``build/flow/floorplan.tcl``) and the pin layers of ``flow/pins.tcl``, the
+order of the pins along each edge, the supply pins on M8 and a blockage over
+the whole outline on each of M1 to M7.
+
+For each of SS and FF it then times the ports in two ``sta`` sessions: the
+flat block (``dpd.v`` and SPEF) and the top with the Liberty view. Both get
+the same clocks, a delay of zero at every port against its clock (both edges
+for the DAC lanes and obs_data) and a 10 fF load. The flat block is timed
+without derates, because the view holds none. Each port's worst setup and
+hold slack must agree within 0.5 ps at the inputs and 3 ps at the outputs
+(clock-to-output, where the view interpolates its load table), and each
+clock's insertion range in the view within 0.5 ps of the flat block's
+registers. A slack on one side only is a missing arc and fails. The hold of
+an output is printed beside the flat one but not judged, because a view has
+one clock-to-output delay per arc. The per-port figures are written to
+``build/checks/handoff_views/ports_CORNER.txt``, with the flat block's setup
+under sign-off's derates beside them.
 
 Parasitics
 ----------
@@ -169,6 +226,12 @@ in runs r09 and r11 they extracted the block themselves with the platform's
 RCX rules. They now read sign-off's SS and FF files, as they did in run r15;
 check-clocks read them by hand on run r11's block and gave its own
 extraction's figures to 0.1 ps.
+
+check-handoff-sdc compares the worst setup and hold slack of each mode and
+corner with sign-off's, not every endpoint, and it takes sign-off's figures as
+given. check-handoff-views times the ports with no outside budget, a 10 fF
+load and ideal input slews, not with the chip's own wiring, and it does not
+judge hold at the outputs.
 
 Guard of the routed-block ECO
 -----------------------------

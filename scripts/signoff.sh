@@ -46,6 +46,11 @@ run_step scan make --no-print-directory "${make_args[@]}" scan-sim
 run_step hold-report make --no-print-directory "${make_args[@]}" report-hold
 run_step hold-paths make --no-print-directory "${make_args[@]}" report-hold-paths
 
+# Hand-off views read back as the chip reads them
+# The constraints are compared with sign-off's figures, so this comes after sign-off.
+run_step handoff-sdc make --no-print-directory "${make_args[@]}" check-handoff-sdc
+run_step handoff-views make --no-print-directory "${make_args[@]}" check-handoff-views
+
 # Project checks on the RTL
 run_step fourstate make --no-print-directory check-fourstate
 run_step latency bash tests/datapath/run.sh
