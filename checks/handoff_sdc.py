@@ -52,6 +52,10 @@ def run_session(mode, corner, sdc, spef, args):
     # Run one corner and mode in a clean OpenSTA session
     work = os.path.abspath(args.work)
     log_file = os.path.join(work, f"{mode}_{corner}.log")
+    os.makedirs(os.path.join(work, f"{mode}_{corner}"), exist_ok=True)
+    stale = os.path.join(work, f"{mode}_{corner}", "ports.txt")
+    if os.path.exists(stale):
+        os.remove(stale)
     environment = dict(os.environ, READBACK_CORNER=corner, READBACK_HANDOFF=os.path.abspath(args.handoff),
                        READBACK_SDC=os.path.abspath(sdc), READBACK_SPEF=os.path.abspath(spef),
                        READBACK_WORK=os.path.join(work, f"{mode}_{corner}"),
@@ -70,6 +74,46 @@ def run_session(mode, corner, sdc, spef, args):
     with open(log_file, "w") as handle:
         handle.write(output)
     return output.splitlines(), code
+
+
+def read_port_slacks(path):
+    slacks = {}
+    header = ""
+    with open(path) as handle:
+        for line in handle:
+            words = line.split()
+            if line.startswith("#"):
+                header = header or line.strip()
+            elif len(words) == 3:
+                slacks[words[0]] = tuple(None if word == "none" else float(word) for word in words[1:])
+    return header, slacks
+
+
+def compare_ports(mode, corner, reference, readback, odb_hash, tolerance, problems):
+    # Compare every port's worst slacks with those of the project's constraints on the routed block
+    if not os.path.isfile(reference) or not os.path.isfile(readback):
+        problems.append(f"{mode} {corner}: {reference if not os.path.isfile(reference) else readback} not found")
+        return
+    header, expected = read_port_slacks(reference)
+    _, found = read_port_slacks(readback)
+    if header != f"# 6_final.odb sha256 {odb_hash}":
+        problems.append(f"{mode} {corner}: {reference} was written from another 6_final.odb")
+    if not expected or set(expected) != set(found):
+        problems.append(f"{mode} {corner}: {len(expected)} ports in {reference}, {len(found)} read back")
+        return
+    largest = (0.0, "")
+    for port, slacks in sorted(expected.items()):
+        for kind, want, have in zip(("setup", "hold"), slacks, found[port]):
+            if (want is None) != (have is None):
+                problems.append(f"{mode} {corner}: {port} {kind} slack {have} read back, {want} in the project's")
+            elif want is not None:
+                if abs(have - want) > abs(largest[0]):
+                    largest = (have - want, f"{port} {kind}")
+                if abs(have - want) > tolerance:
+                    problems.append(f"{mode} {corner}: {port} {kind} slack {have:+.3f} ps read back, "
+                                    f"{want:+.3f} ps with the project's constraints")
+    log(f"{mode} {corner}: {len(expected)} ports, largest difference from the project's constraints "
+        f"{largest[0]:+.3f} ps {largest[1]}")
 
 
 def judge(mode, corner, lines, code, problems):
@@ -115,6 +159,8 @@ def main():
     parser.add_argument("--report", default="build/signoff/dpd/report.json")
     parser.add_argument("--odb", default="build/flow/results/asap7/dpd/base/6_final.odb")
     parser.add_argument("--work", default="build/checks/handoff_sdc")
+    parser.add_argument("--reference", default="build/flow/handoff",
+                        help="the port slacks that make handoff wrote with the project's constraints")
     parser.add_argument("--modes", nargs="+", default=["func", "shift"])
     parser.add_argument("--corners", nargs="+", default=["slow", "typical", "fast"])
     parser.add_argument("--tolerance", type=float, default=0.1, help="largest difference from sign-off in ps")
@@ -164,10 +210,13 @@ def main():
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
         results = list(pool.map(lambda session: run_session(*session, args), sessions))
 
-    # Compare the worst slacks with sign-off's
+    # Compare each port with the project's constraints, and the worst slacks with sign-off's
     rows = []
     for (mode, corner, sdc, spef), (lines, code) in zip(sessions, results):
         found = judge(mode, corner, lines, code, problems)
+        reference = os.path.join(args.reference, f"ports_{mode}_{corner}.txt")
+        readback = os.path.join(args.work, f"{mode}_{corner}", "ports.txt")
+        compare_ports(mode, corner, reference, readback, odb_hash, args.tolerance, problems)
         for kind in ("setup", "hold"):
             key = f"{kind}_slack_{mode}_{TAGS[corner]}_ns"
             if key not in figures:

@@ -103,4 +103,9 @@ foreach {kind side} {setup max hold min} {
   puts [format "readback: %s %.3f %s" $kind [get_property $path slack] \
     [get_full_name [get_property $path endpoint]]]
 }
+
+# Write the worst slack at each port, to compare with the project's constraints on the routed block
+source [file join [file dirname $::env(READBACK_LIBRARIES)] handoff_ports.tcl]
+set count [handoff_port_slacks $::env(READBACK_WORK)/ports.txt "read back from [file tail $sdc]"]
+puts "readback: ports $count"
 puts "readback: done"

@@ -38,7 +38,7 @@ out, fails.
      - ``6_final.odb``
    * - check-handoff-sdc
      - each hand-off SDC read back in OpenSTA with the hand-off netlist, SPEF and libraries
-     - no warning while it is read, no unconstrained endpoint or port, worst setup and hold within 0.1 ps of sign-off's
+     - no warning while it is read, no unconstrained endpoint or port, each port's slacks within 0.1 ps of the project constraints', worst setup and hold within 0.1 ps of sign-off's
      - ``build/handoff``, sign-off's ``report.json``
    * - check-handoff-views
      - the hand-off LEF against the floorplan, and each timing view against the flat block at the ports
@@ -172,10 +172,14 @@ side by side. A warning while the file is read, such as a ``get_ports`` that
 finds nothing, fails. Of what ``check_setup`` lists, a forwarded lane clock's
 output, a port or endpoint whose every path has a path delay (the
 asynchronous resets) and a port that the mode's constants block are accepted,
-and anything else fails as unconstrained. The worst setup and hold slack must
-lie within 0.1 ps of the figure in sign-off's ``report.json``, which must have
-been made on the same ``6_final.odb`` and project SDC as the hand-off file
-(both compared by sha256). It therefore runs after sign-off.
+and anything else fails as unconstrained. The worst setup and hold slack at
+every port must lie within 0.1 ps of those that ``make handoff`` found with the
+project's own constraints on the routed block (``build/flow/handoff``), which
+checks each port delay that replaced a reference pin. The worst setup and hold
+slack of the block must lie within 0.1 ps of the figure in sign-off's
+``report.json``, which must have been made on the same ``6_final.odb`` and
+project SDC as the hand-off file (both compared by sha256). It therefore runs
+after sign-off.
 
 Hand-off views
 --------------
@@ -227,9 +231,9 @@ RCX rules. They now read sign-off's SS and FF files, as they did in run r15;
 check-clocks read them by hand on run r11's block and gave its own
 extraction's figures to 0.1 ps.
 
-check-handoff-sdc compares the worst setup and hold slack of each mode and
-corner with sign-off's, not every endpoint, and it takes sign-off's figures as
-given. check-handoff-views times the ports with no outside budget, a 10 fF
+check-handoff-sdc compares the worst slack of each port and the block's worst
+setup and hold with the project's constraints and sign-off, not every
+endpoint, and it takes sign-off's figures as given. check-handoff-views times the ports with no outside budget, a 10 fF
 load and ideal input slews, not with the chip's own wiring, and it does not
 judge hold at the outputs.
 

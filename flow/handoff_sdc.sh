@@ -23,7 +23,7 @@ mkdir -p "$work"
 log=$logs/handoff_sdc_${mode}_${corner}.log
 HANDOFF_MODE=$mode HANDOFF_CORNER=$corner HANDOFF_SOURCE_SDC=$PWD/constraints/dpd_$mode.sdc \
   HANDOFF_ODB=$results/6_final.odb HANDOFF_SPEF=$spef HANDOFF_SDC=$handoff/dpd_${mode}_$corner.sdc \
-  HANDOFF_MODEL_SDC=$model HANDOFF_WORK=$work \
+  HANDOFF_MODEL_SDC=$model HANDOFF_WORK=$work HANDOFF_PORTS=$6/ports_${mode}_${corner}.txt \
   openroad -no_init -no_splash -exit -threads 1 flow/handoff_sdc.tcl > "$log" 2>&1
 code=$?
 grep -E "^(handoff sdc:|Error)" "$log"

@@ -406,4 +406,9 @@ if {[info exists ::env(HANDOFF_MODEL_SDC)] && $::env(HANDOFF_MODEL_SDC) ne ""} {
     "Dianthus-DPD timing view constraints at the $corner corner" \
     [list $written_by {*}$hashes "without the lane clocks and the drivers, for write_timing_model"]
 }
+
+# Write the worst slack at each port under the project's constraints, for the read-back to compare
+source [file join [file dirname [info script]] handoff_ports.tcl]
+set count [handoff_port_slacks $::env(HANDOFF_PORTS) [lindex $hashes 0]]
+puts "handoff sdc: wrote the worst slacks of $count ports to $::env(HANDOFF_PORTS)"
 puts "handoff sdc: done"

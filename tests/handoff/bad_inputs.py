@@ -77,12 +77,15 @@ def main():
     python = sys.executable
     results = []
 
-    # Constraints without a clock, with a misspelt port, and with a wider uncertainty
+    # Constraints without a clock, with a misspelt port, a wider uncertainty, and a port delay 10 ps short
+    # The last leaves the block's worst slacks as they were, so only the comparison at the ports sees it.
     sdc_cases = [
         ("sdc-clock-removed", r"^create_clock -name clk_obs .*\n", "", "clock 'clk_obs' not found"),
         ("sdc-unmatched-port", r"\[get_ports test_mode\]", "[get_ports test_mod]", "reading the SDC: Warning"),
         ("sdc-figure-off", r"set_clock_uncertainty -setup 26.79 ", "set_clock_uncertainty -setup 36.79 ",
          "differs from sign-off's"),
+        ("sdc-port-delay-off", r"(set_input_delay -clock clk_core -min )247\.287( \[get_ports \{cfr_valid)",
+         r"\g<1>237.287\2", "cfr_valid hold slack"),
     ]
     for case, pattern, replacement, says in sdc_cases:
         folder = os.path.join(work, case)
