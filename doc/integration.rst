@@ -449,7 +449,8 @@ In scan shift mode every clock gate has SE held at 1, and OpenSTA then passes
 no clock through the kit's ICG cells, whose falling GCLK arc carries the
 condition ``(ENA) + (!ENA * SE)``. You must read the kit's SEQ libraries with
 that condition removed from the falling arc, as ``flow/handoff_libraries.tcl``
-does, or 4,021 endpoints behind the clock gates are left without a clock.
+does, or 4,021 endpoints behind the clock gates are left unconstrained (run
+r22's layout).
 
 Timing views
 ~~~~~~~~~~~~
