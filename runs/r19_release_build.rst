@@ -84,7 +84,12 @@ Liberty for each corner, and both modes' SDC. Each Liberty view is written in
 an openroad session with its corner alone, from the functional SDC without
 its driving cell: the first clk_core-to-cfr_ready arc reads 361.8 ps in
 ``dpd_slow.lib`` and 210.8 ps in ``dpd_fast.lib`` (first table entry), so the
-fast view carries the fast delays.
+fast view carries the fast delays. These views were later found to be written
+without parasitics, with no arc from clk_tx to the lane clock outputs, and on
+run r22's identical layout cfr_ready's clock-to-output was 235 ps short of the
+flat block's, so the figures above show only that each view has its own
+corner. The hand-off of run r25 writes the views after reading the SPEF and
+checks them against the flat block (check-handoff-views).
 
 What it decided: the committed flow, with its databases now repeatable byte
 for byte, builds a block that passes sign-off and every own check from a
