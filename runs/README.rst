@@ -230,3 +230,12 @@ the last full sign-off run, written by ``signoff run signoff/dpd.toml
      - 0 at global routing
      - 0 (router), 0 judged by sign-off's deck
      - 8,501.6 cells, 4,213.4 macros
+   * - r23
+     - r22's placement; tree stage of bd20b53
+     - clock tree with the chains restitched in clock leaf order
+     - +0.23 (flow, after repair)
+     - not recorded
+     - +13.6 (flow, after repair); hold buffers 6,773 to 2,760 against r22's tree stage
+     - not routed
+     - not routed
+     - not recorded
