@@ -239,3 +239,12 @@ the last full sign-off run, written by ``signoff run signoff/dpd.toml
      - not routed
      - not routed
      - not recorded
+   * - r24
+     - 08f687b, clean checkout, empty build
+     - GDS and full sign-off (SIGNOFF PASS), chains in clock leaf order
+     - +23.9 (sign-off, SS, clk_core)
+     - 0
+     - +9.6 (shift, FF); +10.6 (func, FF); 2,848 hold buffers (r22: 7,016)
+     - 0 at global routing
+     - 0 (router), 0 judged by sign-off's deck
+     - 8,181.3 cells, 4,213.4 macros

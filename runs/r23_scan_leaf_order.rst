@@ -133,7 +133,7 @@ area and sign-off's workload power. On run r22's final database:
      untimed in this mode                                     131       9.5       4.4
      clk_core to clk_core, register to register                84       6.1      33.2
      clk_obs to clk_obs, register to register                 25       1.8       4.8
-     (five smaller classes, 16 buffers)
+     (six smaller classes, 21 buffers)
 
 The largest class feeds the SRAMs' inputs. The SRAM views give every input a
 hold time of 50 ps at every corner (typical-only views), and each SRAM pair's
