@@ -4,11 +4,11 @@ Dianthus-DPD integration notes
 Dianthus-DPD is a hard block, ``dpd``, in ASAP7. The chip places eight of
 them, one for each four-element panel column, each with its south edge against
 the digital edge of its converter macro. The block is 213.84 × 106.92 µm with
-the long edge south, and its core lies 1.08 µm inside every edge (run r22, the
-LEF of the hand-off). The ports, their timing and the registers are given in
-"Dianthus-DPD interface", and the design behind them in "Dianthus-DPD
-specification". Run r22 is the signed-off layout, and every figure below
-comes from it unless another run is named.
+the long edge south, and its core lies 1.08 µm inside every edge (run r24).
+The ports, their timing and the registers are given in "Dianthus-DPD
+interface", and the design behind them in "Dianthus-DPD specification". Run
+r24 is the signed-off layout, with its scan chains stitched in clock leaf
+order, and every figure below comes from it unless another run is named.
 
 Pins
 ----
@@ -19,7 +19,7 @@ the CFR stream connect by abutment or by short straight wires. The AXI4-Lite
 ports, irq, clk_cfg, scan_clk, the resets and the test ports are 139 pins on
 the west edge, below the SRAM row. clk_core is the only pin on the north edge.
 Each pin is a 24 × 84 nm rectangle at the die edge. The table gives the pins of
-run r22 from its LEF, with the centres measured from the south-west corner.
+run r24 from its LEF, with the centres measured from the south-west corner.
 Pins in a group stand 1.152 µm apart on the south edge and 0.384 to 0.432 µm
 apart on the west edge.
 
@@ -93,7 +93,7 @@ apart on the west edge.
      - axi_awvalid, axi_awready, axi_awaddr[15] to axi_awaddr[0]
      - y 53.100 to 59.820
 
-The block routes its signals on M2 to M7, and run r22 has no wire above M7.
+The block routes its signals on M2 to M7, and run r24 has no wire above M7.
 Its power grid uses M1 and M2 followpins, M5 and M6 straps and an M7 and M8
 mesh. The LEF obstructs M1 to M8 over the block, so your routes across it run
 on M9, beside the supply straps that feed it.
@@ -106,30 +106,30 @@ Clocks
 
    * - Clock
      - What the chip must deliver
-     - Mean arrival at the block's registers, SS and FF (r22)
+     - Mean arrival at the block's registers, SS and FF (r24, sign-off)
    * - clk_core
      - 1.12 GHz from the SoC PLL, at the north pin
-     - 268.4 ps, 171.9 ps
+     - 273.9 ps, 175.4 ps
    * - clk_cfg
      - 560 MHz from the same PLL, with its rising edges aligned at the pins with every second clk_core rising edge
-     - 282.7 ps, 174.3 ps
+     - 283.4 ps, 174.7 ps
    * - clk_tx
      - 491.52 MHz from the converter PLL, asynchronous to clk_core
-     - 158.4 ps, 100.5 ps
+     - 158.5 ps, 100.7 ps
    * - clk_obs
      - 491.52 MHz, forwarded by the observation ADC with its data and asynchronous to every other clock
-     - 188.3 ps, 122.0 ps
+     - 189.3 ps, 122.5 ps
    * - scan_clk
      - 100 MHz from the tester, used only while test_mode is 1
-     - 312.9 ps, 200.7 ps in shift mode
+     - 313.5 ps, 201.3 ps in shift mode
 
 clk_cfg and clk_core are timed together inside the block at their fixed 1:2
 phase, without a synchronizer. Any offset between the two at the pins adds
 directly to the skew of every path between them, so you must deliver them
 phase-aligned and time them as related clocks, never as asynchronous ones. The
 block builds clk_cfg's tree to clk_core's arrival at the registers between the
-two domains within 30 ps. In run r22 clk_cfg arrives there 13.2 ps later than
-clk_core at SS and 0.3 ps earlier at FF.
+two domains within 30 ps. In run r24 clk_cfg arrives there 9.4 ps later than
+clk_core at SS and 2.9 ps earlier at FF (``make check-clocks``).
 
 clk_tx and clk_obs are asynchronous to every other clock. The block bounds
 each crossing to or from them with a ``set_max_delay
@@ -150,15 +150,76 @@ master, following both edges, for example::
       -master_clock clk_tx -edges {1 2 3} [get_pins u_dpd/dac0_clk]
 
 The block keeps each data bit within ±120 ps of its lane clock at its pins on
-both edges. In run r22 the offsets are -35.3 to -3.7 ps at SS and -11.7 to
-+2.0 ps at FF, and ``lane_offsets.rst`` in the hand-off gives the worst offset
-of each lane, corner and edge. The converter delays the lane clock by a quarter
-period (509 ps) to sample in the middle of each 1,017 ps bit, so your wires
-and the converter's setup and hold share the remaining 389 ps either side.
-Time the lanes flat, with the netlist and SPEF. In the Liberty views of run
-r22 the dacN_clk arcs are written against dacN_clk itself instead of clk_tx,
-and clk_tx has a negative minimum fall insertion delay (-882.8 ps at SS), so
-the abstract does not carry the forwarded clocks.
+both edges. In run r24 the offsets are -34.8 to -8.2 ps at SS and -12.4 to
++0.3 ps at FF. The table gives the earliest and latest offset over each
+lane's eight bits and the margin to ±120 ps, as ``make check-lanes`` measured
+them with sign-off's SPEF. The same table is ``lane_offsets.rst`` in the
+hand-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lane
+     - Corner
+     - Rising edge (ps)
+     - Margin (ps)
+     - Falling edge (ps)
+     - Margin (ps)
+   * - 0
+     - SS
+     - -29.6 to -10.2
+     - 90.4
+     - -34.8 to -20.0
+     - 85.2
+   * - 0
+     - FF
+     - -12.4 to -1.0
+     - 107.6
+     - -9.9 to -5.0
+     - 110.1
+   * - 1
+     - SS
+     - -27.9 to -8.2
+     - 92.1
+     - -31.5 to -18.9
+     - 88.5
+   * - 1
+     - FF
+     - -11.0 to +0.3
+     - 109.0
+     - -7.5 to -3.9
+     - 112.5
+   * - 2
+     - SS
+     - -26.8 to -10.5
+     - 93.2
+     - -32.0 to -17.3
+     - 88.0
+   * - 2
+     - FF
+     - -10.4 to -0.6
+     - 109.6
+     - -8.0 to -3.0
+     - 112.0
+   * - 3
+     - SS
+     - -29.8 to -14.4
+     - 90.2
+     - -32.2 to -19.0
+     - 87.8
+   * - 3
+     - FF
+     - -11.8 to -3.1
+     - 108.2
+     - -8.4 to -4.7
+     - 111.6
+
+The smallest margin is 85.2 ps, on lane 0 at SS on the falling edge
+(dac0_data[0]). The converter delays the lane clock by a quarter period
+(509 ps) to sample in the middle of each 1,017 ps bit, so your wires and the
+converter's setup and hold share the remaining 389 ps either side. The
+Liberty views give dacN_clk and dacN_data arcs from clk_tx but carry no
+on-chip variation, so time the lane window flat, with the netlist and SPEF.
 
 obs_data is centre-aligned. It must be valid from 350 ps before to 350 ps after
 each clk_obs edge at the block's pins, and the block captures it without a
@@ -168,7 +229,10 @@ comes out of the ADC's window.
 Apart from the two lanes, the budgets count from the mean arrival of the
 port's clock at the block's registers (table above), not from the clock pin.
 Every port assumes a BUFx4 driver and a 10 fF load. The slack column is the
-block's own, from sign-off's timing of run r22.
+block's own in run r24. It comes from the hand-off SDC read back with the
+netlist and SPEF, which agrees with the project's constraints within 0.001 ps
+at every port and with sign-off's worst slacks exactly (``make
+check-handoff-sdc``).
 
 .. list-table::
    :header-rows: 1
@@ -176,47 +240,47 @@ block's own, from sign-off's timing of run r22.
    * - Ports
      - Clock
      - Budget in the block's constraints
-     - Worst setup and hold slack in the block (r22)
+     - Worst setup and hold slack in the block (r24)
    * - cfr_valid, cfr_data, cfr_antenna
      - clk_core
      - input delay 0 to 430 ps
-     - +30.5 ps at SS, +26.5 ps at FF
+     - +31.0 ps at SS, +27.6 ps at FF
    * - cfr_ready
      - clk_core
      - output delay 0 to 430 ps
-     - +53.3 ps at SS, +70.6 ps at FF
+     - +48.9 ps at SS, +73.2 ps at FF
    * - AXI inputs
      - clk_cfg
      - input delay 0 to 800 ps
-     - +299.3 ps at SS, +43.2 ps at FF
+     - +296.9 ps at SS, +41.9 ps at FF
    * - AXI outputs, irq
      - clk_cfg
      - output delay 0 to 800 ps
-     - +460.2 ps at SS, +50.5 ps at FF
+     - +443.9 ps at SS, +50.6 ps at FF
    * - rst_tx_n
      - clk_tx
      - input delay 0 to 800 ps
-     - +946.6 ps at SS, +38.2 ps at FF
+     - +948.2 ps at SS, +37.2 ps at FF
    * - rst_obs_n
      - clk_obs
      - input delay 0 to 800 ps
-     - +969.7 ps at SS, +37.2 ps at FF
+     - +972.2 ps at SS, +36.1 ps at FF
    * - scan_in[N], in functional mode
      - clock of chain N
      - input delay 0 to 200 ps
-     - +399.0 ps at SS, +26.4 ps at FF
+     - +432.2 ps at SS, +22.3 ps at FF
    * - scan_out[N], in functional mode
      - clock of chain N
      - output delay 0 to 200 ps
-     - +244.0 ps at SS, +70.8 ps at FF
+     - +356.9 ps at SS, +77.2 ps at FF
    * - dacN_data
      - clk_laneN at the pins, both edges
      - output delay -120 ps (max) and +120 ps (min)
-     - +32.6 ps and +46.5 ps at SS
+     - +34.9 ps and +47.9 ps at SS
    * - obs_data
      - clk_obs at the pins, both edges
      - input delay 350 ps (min) and 667.3 ps (max)
-     - +300.2 ps at FF, +249.8 ps at SS
+     - +301.7 ps at FF, +248.6 ps at SS
    * - rst_core_n, rst_cfg_n
      - asynchronous
      - at most 892.857 ps to the synchronizer, no hold check
@@ -312,23 +376,25 @@ M8 pins at a pitch no wider than 40 µm for each rail. The block's IR analysis
 The static drop limit of 2.5% per rail covers the block's own grid from the M8
 pins down. Drops at the levels of the hierarchy add, so this is the block's
 share, and your M9 grid and feeds need a budget of their own. Sign-off
-measured 1.45% (10.1 mV) on VSS and 1.33% (9.28 mV) on VDD in run r22, and
-1.45% in runs r19 and r21. The figure is an estimate. It assumes 1.5 mW for
-each of the eight 256x32 SRAMs and 3 mW for each of the two 256x64 SRAMs, with
-the logic's power from the sustained workload at TT, 79.7 mW in all (run r22,
-estimate). If your straps stand elsewhere or wider apart, the figure does not
-hold.
+measured 1.44% (10.1 mV) on VSS and 1.33% (9.28 mV) on VDD in run r24 (1.45%
+on VSS in run r22). The figure is an estimate. Its loads are sign-off's power
+on the sustained workload at TT, 79.3 mW in all (run r24, estimate). Of that,
+49.5 mW is in the SRAMs from their typical views, 4.65 mW for each 256x32 and
+6.14 mW for each 256x64, which is more than the specification's assumed
+1.5 mW and 3 mW. If your straps stand elsewhere or wider apart, the figure
+does not hold.
 
 Hold margin at the top
 ----------------------
 
 The routed block's ECO gives every endpoint at least 8 ps of hold at FF in
 sign-off's constraints of both modes, because hold inside a block can read 4
-to 6 ps worse in flat timing at a top than in the block alone. Runs r21 and
-r22 end with +8.4 ps of hold at FF in both modes, so a flat run that reads 4 to
-6 ps worse still leaves +2.4 ps or more. Functional setup at SS ends at
-+24.1 ps in the same runs. Both figures count from the block's clock pins, so
-skew that your clock tree adds between clk_core and clk_cfg comes on top.
+to 6 ps worse in flat timing at a top than in the block alone. Run r24 ends
+with +10.6 ps of hold at FF in functional mode and +9.6 ps in shift mode, so a
+flat run that reads 4 to 6 ps worse still leaves +3.6 ps or more. Functional
+setup at SS ends at +23.9 ps in the same run. Both figures count from the
+block's clock pins, so skew that your clock tree adds between clk_core and
+clk_cfg comes on top.
 
 Scan
 ----
@@ -376,12 +442,13 @@ supported.
      - 8
      - true
 
-The table is the trace of run r22's hand-off netlist, 7,293 scan flops in all.
+The table is the trace of run r24's final netlist, which is the hand-off's
+``dpd.v``, 7,293 scan flops in all.
 Each scan flop has only an inverting output, so a chain inverts at every flop
 and one of odd length returns its pattern inverted. The falling-edge flops
 stand at the head of their chains, so every flop takes one bit per scan_clk
 cycle, and a full load takes 1,253 cycles (12.53 µs at 100 MHz). The 64 first
-stages of the synchronizers are plain flops on no chain. In run r22 ``make
+stages of the synchronizers are plain flops on no chain. In run r24 ``make
 scan-sim`` shifted a pattern through every chain of the final netlist, and each
 returned it after exactly its length ("Scan shift simulation").
 
@@ -398,10 +465,14 @@ Hand-off views
 
 ``make handoff`` from a clean checkout builds the block through GDS and writes
 these files into ``build/handoff``. ``make signoff`` rebuilds them the same way
-and then runs sign-off and the project's checks. Run r22 was ``make signoff
-NUM_CORES=8`` from a clean checkout of commit b297904 and rebuilt the
-signed-off layout of run r21 byte for byte. The flow has not been repeated at
-another thread count.
+and then runs sign-off and the project's checks. Run r24 was ``make signoff
+NUM_CORES=8`` from a clean checkout of commit 08f687b. Its own hand-off copied
+the project constraints and wrote the Liberty views without parasitics. The
+files below were written by ``make handoff`` of commit c746560 on a copy of
+run r24's build, where ``make check-lanes``, ``check-handoff-sdc`` and
+``check-handoff-views`` passed. Runs r20 and r22 each rebuilt an earlier
+layout byte for byte at eight threads. Run r24's layout has not been rebuilt,
+and no other thread count was tried.
 
 .. list-table::
    :header-rows: 1
@@ -450,22 +521,24 @@ no clock through the kit's ICG cells, whose falling GCLK arc carries the
 condition ``(ENA) + (!ENA * SE)``. You must read the kit's SEQ libraries with
 that condition removed from the falling arc, as ``flow/handoff_libraries.tcl``
 does, or 4,021 endpoints behind the clock gates are left unconstrained (run
-r22's layout).
+r24's layout, read at SS).
 
 Timing views
 ~~~~~~~~~~~~
 
-Each Liberty view is written in a session of its own corner, from the
-functional constraints without the lane clocks and without input drivers.
-The views carry the block's delays without on-chip variation, so you must
-allow for it at the top. On run r22's layout the flat block with the 5%
-derates (10% on the SRAMs) reads setup at the ports up to 40 ps worse than
-the SS view does (axi_wvalid).
+Each Liberty view is written in a session of its own corner, which reads the
+hand-off SPEF of that corner and the functional constraints without the lane
+clocks and without input drivers. On run r24's layout the views agree with the
+flat block, timed without derates, within 2.5 ps of setup at every port, and
+their clock insertion ranges are the flat block's. The views carry no on-chip
+variation, so you must allow for it at the top. The flat block with the 5%
+derates (10% on the SRAMs) reads setup at the ports up to 40.0 ps worse than
+the SS view and 21.8 ps worse than the FF view (axi_wvalid).
 
 A view holds one clock-to-output delay for each arc, that of the latest
 path. Hold on paths that start at the block's outputs therefore reads up to
-239 ps (SS) and 133 ps (FF) better in the view than in the block on run
-r22's layout (axi_rvalid). Time hold from the block's outputs flat, with
+264 ps (SS) and 146 ps (FF) better in the view than in the block on run
+r24's layout (axi_rvalid). Time hold from the block's outputs flat, with
 ``dpd.v`` and the SPEF.
 
 Each lane clock leaves dacN_clk through launch flops on clk_tx, and the view
