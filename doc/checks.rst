@@ -157,7 +157,7 @@ delays in the functional SDC check the same ±120 ps window in sign-off with
 on-chip variation, so the table is the figure for the hand-off and sign-off
 stays the judge of the window.
 
-``make lane-table RUN=r23`` copies the hand-off's table into
+``make lane-table RUN=r25`` copies the hand-off's table into
 ``doc/lane_offsets.rst``, whose first line names the generator and the run.
 It refuses a table that lacks a row, is an estimate, lies outside the limit or
 comes from another ``6_final.odb`` than the build's.
