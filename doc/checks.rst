@@ -274,9 +274,11 @@ Time of the CI sequence
 -----------------------
 
 CI runs ``.ci/run`` on a clean checkout. It installs pytest and runs
-``make test``, which prints the wall time of each step. The table gives two
-runs from an empty ``build/`` with NUM_CORES=4, one on commit 6dfabef and one
-on commit 95540ac, which holds every change below. Other jobs shared the
+``make test``, which prints the wall time of each step. The table gives three
+runs from an empty ``build/`` with NUM_CORES=4 and an empty HOME: on commit
+6dfabef, on commit 95540ac, which holds every change below, and on commit
+e303c9b, where the project's own coverage step has left CI and two full flow
+runs shared the machine. Other jobs shared the
 machine in both runs, at a load average of 5 to 7 in the first and 8 to 12 in
 the second, so you should expect a step to vary by about 10% from run to run.
 
@@ -287,46 +289,57 @@ the second, so you should expect a step to vary by about 10% from run to run.
      - Target
      - 6dfabef (s)
      - 95540ac (s)
+     - e303c9b (s)
    * - model
      - ``model-test``
+     - 1
      - 1
      - 1
    * - units
      - ``unit-test``
      - 311
      - 172
+     - 157
    * - signoff-function
      - ``bench-signoff``
      - 127
      - 145
+     - 141
    * - coverage
      - ``coverage``
      - 41
      - 35
+     - left CI
    * - fourstate
      - ``check-fourstate``
      - 23
+     - 24
      - 24
    * - flow
      - ``ci-flow``
      - 452
      - 422
+     - 426
    * - floorplan-check
      - ``check-floorplan``
      - 17
+     - 2
      - 2
    * - utilization
      - ``check-utilization``
      - 1
      - 1
+     - 0
    * - early
      - ``early``
      - 59
      - 61
+     - 62
    * - whole run
      - ``.ci/run``
      - 1033
      - 864
+     - 813
 
 Most of the time goes to work that the project can't shorten without changing
 the block or sign-off. Yosys takes about 100 s on one thread, global placement
