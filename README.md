@@ -42,7 +42,7 @@ What changed since run r22:
 - The limits are the specification's: a planned size of 52,000 cells and the
   outline at RTL freeze as a goal of at most 22,864 µm². `signoff/pending` is
   empty.
-- The trial stages left the flow, and CI takes 864 s in place of 1,033 s.
+- The trial stages left the flow, and CI takes 813 s in place of 1,033 s.
 
 What is open or thin:
 
