@@ -639,7 +639,10 @@ hold step matters in shift mode, where the flow leaves scan_clk's
 register-to-D hold unrepaired (its constraints) while sign-off times those D
 pins (design review S13). In run r21 the steps made 127 setup swaps and one
 hold swap: +24.1 ps of functional setup at SS and +8.4 ps of hold at FF in
-both modes, with 10.86% of the cells in SLVT.
+both modes, with 10.86% of the cells in SLVT. With the chains in clock leaf
+order (run r24) they made 45 setup swaps and no hold swap: +23.9 ps of
+functional setup at SS, and +10.6 ps (functional) and +9.6 ps (shift) of hold
+at FF, with 11.27% of the cells in SLVT.
 
 Scan
 ====
@@ -667,7 +670,7 @@ to scan_out[N]:
 
 The chains of one domain are balanced in length: the five clk_core chains hold
 1,252 flops each and one more in chain 4, and chains 5, 6 and 7 hold 301, 361
-and 370 flops (runs r07 to r23). Within a chain, the flops of one clock leaf
+and 370 flops (runs r07 to r24). Within a chain, the flops of one clock leaf
 stand together, and falling-edge flops come first. A link between two leaves
 has the leaf skew and the derate of the clock paths below their split against
 it, with no logic to cover them, so the leaf order keeps such links to about
@@ -767,19 +770,28 @@ the FIFO write is visible.
      - 0 (testbench, workload run)
    * - data to lane clock at the pins
      - ±120 ps
-     - -35.3 to -3.7 ps at SS, -11.7 to +2.0 ps at FF (runs r19 and r21, routed; -6.6 to +21.2 ps at SS in run r15, before the LVT data chains)
+     - -34.8 to -8.2 ps at SS, -12.4 to +0.3 ps at FF (run r24, routed; -35.3 to -3.7 ps at SS in runs r19 and r21; -6.6 to +21.2 ps at SS in run r15, before the LVT data chains)
    * - clk_core skew
      - 80 ps
-     - 68.6 ps at SS, 43.1 ps at FF (runs r19 and r21, routed; 109.7 ps in run r09, 259.9 ps in run r07)
+     - 59.2 ps at SS, 44.7 ps at FF (run r24, routed; 68.6 ps in runs r19 and r21, 109.7 ps in run r09, 259.9 ps in run r07)
    * - insertion delay of clk_core, clk_tx and clk_obs
      - 350 ps
-     - 329.5, 194.9 and 218.6 ps at SS (runs r19 and r21, routed; clk_core 381.7 ps in run r09)
+     - 335.1, 195.8 and 217.3 ps at SS (run r24, routed; clk_core 329.5 ps in runs r19 and r21, 381.7 ps in run r09)
+   * - clock arrival at the observation capture flops
+     - 200 ps
+     - 94.5 to 97.7 ps at SS (run r24, routed), below the plan's 100 to 200 ps (section "clk_obs")
    * - SLVT share of cells
      - 35%
-     - 10.86% (run r21, routed; 10.66% in run r19, before the ECO's setup swaps)
+     - 11.27% (run r24, routed; 10.86% in run r21)
+   * - cells at synthesis, buffers and ties aside
+     - 78,000 (1.5 times the planned 52,000)
+     - 49,826 (54,706 with buffers and ties)
+   * - die area
+     - 22,864 µm² (the outline at RTL freeze)
+     - 22,863.8 µm²
    * - static IR drop per rail
      - 2.5%
-     - 1.45%, fed at the M9 crossings (runs r19 and r21, sign-off, estimate)
+     - 1.44%, fed at the M9 crossings (run r24, sign-off, estimate; 1.45% in runs r19 and r21)
 
 RTL freeze
 ==========
