@@ -730,7 +730,7 @@ supply on each rail, within the block.
    * - 2 capture SRAMs at 3 mW each
      - 6 mW (specified assumption)
    * - logic, from the sustained workload's activity
-     - 30.0 mW at TT in run r11, of 79.5 mW in all (30.9 mW of 80.4 mW in run r07);
+     - 29.8 mW at TT in run r24, of 79.3 mW in all (30.0 mW of 79.5 mW in run r11);
        sign-off counted 49.5 mW in the SRAMs from their typical views and the
        assumed figures (estimate)
 
