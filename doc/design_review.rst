@@ -159,6 +159,11 @@ reading of the revised design.
      - low
      - The routed-block ECO's hold step swaps cells to RVT on each endpoint under 8 ps in sign-off's two modes at the fast corner, one corner a session, where setup at the slow corner keeps the ECO's setup margin (flow/eco_hold.tcl). On a copy of run r19's block it swapped the launch flop to RVT: +10.2 ps at FF in shift mode, setup into that flop 374.1 ps at SS.
      - Sign-off hold in shift mode at FF: +3.4 ps in run r19, +8.4 ps in run r21 (the endpoint itself +10.2 ps in the ECO's own timing).
+   * - S14
+     - The chains are stitched by location at placement, before the tree exists, so 5,060 of 7,285 links joined flops on different clock leaves. A link has no logic, and between leaves the leaf skew and the derate of the clock paths below their split count against it: 3,626 links missed the flow's 15 ps hold margin in shift mode at FF before repair, and 4,422 of run r21's 7,016 hold buffers served shift mode alone, each loading a functional QN pin.
+     - medium
+     - After the tree, each domain is restitched leaf by leaf in depth-first order of the tree and cut into the same chains (flow/scan_restitch.tcl); check-floorplan --leaf-order holds the final database to that order.
+     - Run r23's diagnosis and tree stage; run r24: 265 shift-only hold buffers of 2,848, sign-off hold in shift mode +9.6 ps at FF.
 
 Note also that the kit's SRAM simulation models OR their writes into the array
 and drive unknown data while ce_in is low. The SRAM wrappers therefore use the
