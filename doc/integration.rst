@@ -6,9 +6,11 @@ them, one for each four-element panel column, each with its south edge against
 the digital edge of its converter macro. The block is 213.84 × 106.92 µm with
 the long edge south, and its core lies 1.08 µm inside every edge (run r24).
 The ports, their timing and the registers are given in "Dianthus-DPD
-interface", and the design behind them in "Dianthus-DPD specification". Run
-r24 is the signed-off layout, with its scan chains stitched in clock leaf
-order, and every figure below comes from it unless another run is named.
+interface", and the design behind them in "Dianthus-DPD specification".
+Release 1.0 is run r25, a clean build of commit c746560 that rebuilt run r24's
+layout byte for byte, with its scan chains stitched in clock leaf order. Every
+figure below that names run r24 holds for r25 as well, and comes from that
+layout unless another run is named.
 
 Pins
 ----
@@ -154,7 +156,8 @@ both edges. In run r24 the offsets are -34.8 to -8.2 ps at SS and -12.4 to
 +0.3 ps at FF. The table gives the earliest and latest offset over each
 lane's eight bits and the margin to ±120 ps, as ``make check-lanes`` measured
 them with sign-off's SPEF. The same table is ``lane_offsets.rst`` in the
-hand-off.
+hand-off, and run r25's is kept as "DAC lane offsets at the pins"
+(``doc/lane_offsets.rst``, generated).
 
 .. list-table::
    :header-rows: 1
@@ -465,14 +468,15 @@ Hand-off views
 
 ``make handoff`` from a clean checkout builds the block through GDS and writes
 these files into ``build/handoff``. ``make signoff`` rebuilds them the same way
-and then runs sign-off and the project's checks. Run r24 was ``make signoff
-NUM_CORES=8`` from a clean checkout of commit 08f687b. Its own hand-off copied
-the project constraints and wrote the Liberty views without parasitics. The
-files below were written by ``make handoff`` of commit c746560 on a copy of
-run r24's build, where ``make check-lanes``, ``check-handoff-sdc`` and
-``check-handoff-views`` passed. Runs r20 and r22 each rebuilt an earlier
-layout byte for byte at eight threads. Run r24's layout has not been rebuilt,
-and no other thread count was tried.
+and then runs sign-off and the project's checks. Release 1.0 is run r25,
+``make signoff NUM_CORES=8`` from a clean checkout of commit c746560, in
+which ``make check-lanes``, ``check-handoff-sdc`` and ``check-handoff-views``
+passed on the files below. Its LEF, Liberty views, netlist and SDC files are
+the same files as those that ``make handoff`` of c746560 wrote on a copy of
+run r24's build, and its GDS matches apart from its dates. Run r24's own
+hand-off, of commit 08f687b, copied the project constraints and wrote the
+Liberty views without parasitics. The flow repeated itself byte for byte at
+eight threads (runs r20, r22 and r25), and no other thread count was tried.
 
 .. list-table::
    :header-rows: 1

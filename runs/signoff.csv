@@ -5,17 +5,17 @@ dpd,bench_peak_beats_per_kcycle,1000
 dpd,bench_sustained_stall_cycles,0
 dpd,bench_traffic_end_ns,24879
 dpd,bench_traffic_start_ns,16838
-dpd,cell_area_um2,8501.61
+dpd,cell_area_um2,8181.32
 dpd,core_area_um2,22175.6
 dpd,die_area_um2,22863.8
 dpd,excepted_endpoints,610
 dpd,exceptions,24
-dpd,hold_slack_ns,0.008434
+dpd,hold_slack_ns,0.009621
 dpd,max_delays_ns,0.892857
 dpd,multicycles,-1
 dpd,period_ns,0.892857
-dpd,power_mw,79.6983
-dpd,setup_slack_ns,0.024094
+dpd,power_mw,79.3311
+dpd,setup_slack_ns,0.02394
 dpd,synth_cells,54706
 dpd,timed_endpoints,30580
-dpd,wire_length_um,354153
+dpd,wire_length_um,357599
