@@ -248,3 +248,12 @@ the last full sign-off run, written by ``signoff run signoff/dpd.toml
      - 0 at global routing
      - 0 (router), 0 judged by sign-off's deck
      - 8,181.3 cells, 4,213.4 macros
+   * - r25
+     - c746560 (release 1.0), clean checkout, empty build
+     - GDS, hand-off and full sign-off (SIGNOFF PASS, and with --release), the same layout as r24
+     - +23.9 (sign-off, SS, clk_core)
+     - 0
+     - +9.6 (shift, FF); +10.6 (func, FF); 2,848 hold buffers
+     - 0 at global routing
+     - 0 (router), 0 judged by sign-off's deck
+     - 8,181.3 cells, 4,213.4 macros

@@ -11,59 +11,122 @@ tables between two of its samples. Software reaches the block over AXI4-Lite.
 The block is hardened flat as `dpd` in ASAP7 at 1.12 GHz with
 OpenROAD-flow-scripts.
 
-![Routed layout](runs/dpd_r19_routed.png)
+![Routed layout](runs/dpd_r25_routed.png)
 
-Routed layout of run r19, as drawn by the flow's final report (reduced). Run
-r24's layout differs in its scan links and hold buffers only.
+Routed layout of run r25, release 1.0, as drawn by the flow's final report
+(reduced).
+
+## Release 1.0
+
+Release 1.0 is commit c746560. Run r25 built it with `make signoff
+NUM_CORES=8` from a clean checkout with an empty build folder
+(`runs/r25_release_1_0.rst`). `signoff run signoff/dpd.toml --record` ends in
+**SIGNOFF PASS** (28 checks passed; frozen, antenna, rebuilt, levels, faults
+and record not applicable), `signoff run signoff/dpd.toml --release` passes
+with `signoff/pending` empty, all 14 steps of its check sequence pass
+(sign-off and 13 of the project's own, the read-backs of the hand-off views
+among them), and `make handoff`
+wrote every view. The commits after c746560 change documents and records only.
+
+| Hand-off file (`build/handoff`) | Content |
+|---|---|
+| `dpd.gds` | the layout |
+| `dpd.lef` | abstract: outline, pins, supply pins on M8, blockages over the whole outline on M1 to M8 |
+| `dpd_slow.lib`, `dpd_fast.lib` | timing views at SS and FF, each written in a session of its own corner after the SPEF is read |
+| `dpd.v` | the routed netlist, with the scan chains |
+| `dpd_slow.spef`, `dpd_fast.spef` | parasitics of the routed block |
+| `dpd_func_CORNER.sdc`, `dpd_shift_CORNER.sdc` | the constraints of each mode at the slow, typical and fast corner, each standing alone |
+| `lane_offsets.rst` | data-to-clock offsets of each DAC lane at the pins (`doc/lane_offsets.rst` holds r25's) |
+
+Known limits of 1.0:
+
+- The kit's SRAM views are typical-only, so every timing, power and IR-drop
+  figure through the SRAMs is an estimate.
+- The clock trees route on the platform's layers, trunks from M4 up, and not
+  on M5 to M7 with a double-width trunk rule as planned. Run r19b found that
+  the plan's layers take the tracks over the SRAMs, which block M1 to M4, so
+  that signal nets between the SRAM pairs go round the SRAM row (-243 ps of
+  setup before repair against -52 ps).
+- The Liberty views carry no on-chip variation and one clock-to-output delay
+  for each arc, so you must time hold from the block's outputs flat at the top
+  ("Dianthus-DPD integration notes", section "Hand-off views").
+
+To rebuild release 1.0, check out c746560 and run `make signoff NUM_CORES=8`
+(109 minutes at eight threads in run r25). After the flow, `make
+handoff` alone rebuilds the views. The integration notes
+(`doc/integration.rst`) give the pins, clocks, constraints, resets, power
+feeds, scan hookup and SRAM caveats that a chip team needs.
 
 ## Status
 
-The block is **signed off** at run r24: `make signoff NUM_CORES=8` from a
-clean checkout of commit 08f687b with an empty build folder ends in **SIGNOFF
-PASS** (28 checks passed; frozen, antenna, rebuilt, levels, faults and record
-not applicable), and all 11 steps of that commit's check sequence pass
-(`runs/r24_leaf_order_build.rst`). The stand-alone hand-off of commit c746560
-and its read-backs were run on a copy of r24's build and pass. The figures
-below are r24's. Release 1.0, a clean run of c746560, is not yet recorded.
+The block is **signed off** at release 1.0 (run r25). Run r24, from a clean
+checkout of 08f687b, built the same layout first and passed sign-off and every
+own check of its commit (`runs/r24_leaf_order_build.rst`). r25 rebuilt it byte
+for byte, from the placed design to the final database and netlist, and wrote
+the stand-alone hand-off. `runs/signoff.csv` holds the figures that sign-off
+recorded for r25.
 
-What changed since run r22:
+What changed for 1.0:
 
 - Shift-mode hold was fixed at its cause. The chains were stitched by
   location at placement, so 5,060 of 7,285 links joined flops on different
   clock leaves, whose clock paths part high in the tree. After the tree each
   domain is now restitched leaf by leaf in depth-first order of the tree, and
   the hold buffers fell from 7,016 to 2,848, those on scan inputs alone from
-  4,422 to 265 (runs r23 and r24).
-- The interface states what rst_cfg_n alone does to a write in progress, and
-  the mutant that survived there is caught. Two mutants survive with written
-  equivalence arguments (`tb/README.rst`).
+  4,422 to 265 (runs r23 and r24). `make check-floorplan
+  FLOORPLAN_ARGS=--leaf-order` holds the final database to that order.
+- The hold buffers left on functional paths are counted by clock pair and
+  path class (`make report-hold-paths`). The largest class, 1,631 buffers,
+  feeds the SRAMs' inputs, whose views ask 50 ps of hold at every corner.
+- The interface states what rst_cfg_n alone does to a write in progress, the
+  reference model and the testbench hold the RTL to it, and the mutant that
+  survived there is caught. Two mutants survive with written equivalence
+  arguments (`tb/README.rst`).
 - The hand-off constraints stand alone, one file for each mode and corner,
-  and the Liberty views are written after the SPEF is read.
-- The limits are the specification's: a planned size of 52,000 cells and the
-  outline at RTL freeze as a goal of at most 22,864 µm². `signoff/pending` is
-  empty.
-- The trial stages left the flow, and CI takes 813 s in place of 1,033 s.
+  and read back in plain OpenSTA with sign-off's slack to 0.001 ps. The
+  Liberty views were written without parasitics and without the lane clocks'
+  arcs up to run r22; they now match the flat block's port timing, and the
+  LEF is checked against the floorplan.
+- The limits are the specification's: a planned size of 52,000 cells, which
+  sign-off bounds at 1.5 times at synthesis, and the outline at RTL freeze as
+  a goal of at most 22,864 µm².
+- The trial stages (`make eco-slew`, the clock-layer probe and hook) left the
+  flow. Their findings stay in the records of runs r10, r13, r17b and r19b.
+- CI runs in 813 s on a loaded machine, against 1,033 s before
+  (`doc/checks.rst`, section "Time of the CI sequence").
+
+What is closed: everything that sign-off judges, the specification and
+interface, the reference model, the RTL, the top-level testbench (nine runs),
+the unit benches, the four-state reset check, the scan shift simulation of the
+final netlist, the DAC lane offsets, the clock tree targets, the SLVT share,
+the outline, the hand-off views and their read-backs, and a repeat of the
+whole flow from a clean checkout (r24 and r25, as r19 and r20, r21 and r22
+before).
 
 What is open or thin:
 
-- The clock trees route on the platform's layers, trunks from M4 up, not on
-  M5 to M7 with a double-width trunk rule as planned (run r19b gives the
-  cause). A layer range that leaves the tracks over the SRAMs free was not
-  tried.
-- 1,631 hold buffers serve the SRAM inputs, whose typical-only views ask 50 ps
-  of hold.
-- Two surviving mutants are argued as equivalent, not killed, and a weakness
-  found by reading the RTL is untested (`tb/README.rst`, section "Limits").
-- SRAM figures rest on typical-only views and are estimates.
+- The clock routing layers differ from the plan (above). A layer range that
+  leaves the tracks over the SRAMs free was not tried.
+- The 1,631 hold buffers on the SRAM inputs remain. An SRAM clock earlier than
+  its registers would remove them at the cost of the read paths' setup, and
+  was not tried.
+- Two surviving mutants are argued as equivalent, not killed. Under rst_cfg_n
+  the bench checks table window writes only, and a weakness found by reading
+  the RTL is untested: under a stream of broken instants a window write can
+  outlast the reset (`tb/README.rst`, section "Limits").
+- The LEF and Liberty views are rebuilt by every run but are not committed as
+  views of record, so sign-off's rebuilt check has nothing to compare.
 - Repeatability was shown at eight threads only.
+- The placed-design target (clk_core within about 5% of the period before the
+  tree) has a report, not a check, and its last figure is run r15's.
 
 ## Targets
 
 Each row gives the limit that a check or the specification holds the block
-to, and run r24's figure. Sign-off's figures come with 5% OCV, the clock
+to, and run r25's figure. Sign-off's figures come with 5% OCV, the clock
 uncertainty and its own extraction, one corner at a time.
 
-| Target | Limit, and what holds it | Run r24 |
+| Target | Limit, and what holds it | Run r25 |
 |---|---|---|
 | clk_core at 1.12 GHz, functional setup | slack at least 0 in every path group at SS, TT and FF (sign-off) | +23.9 ps at SS, +37.7 ps at TT, +39.9 ps at FF |
 | hold, every mode and corner, 8 ps uncertainty | slack at least 0 (sign-off); the ECO gives every endpoint 8 ps at FF (flow) | functional +36.2, +22.0, +10.6 ps; shift +20.7, +14.1, +9.6 ps (SS, TT, FF) |
@@ -86,7 +149,32 @@ uncertainty and its own extraction, one corner at a time.
 | power on the sustained workload | no limit (sign-off reports it) | 79.3 mW at TT, 49.5 mW of it in the SRAMs, estimate |
 | routing layers | signals and clocks on M1 to M7 (sign-off) | routed on M2 to M7, no routing or DRC marker that sign-off judges |
 | coverage | 90% of lines and of branches (sign-off) | 99.4% of lines, 99.1% of branches |
-| placed timing | clk_core within about 5% of the period before the tree (specification; a report, `make report-place`) | not measured in r24; -4.4 ps in run r15 |
+| placed timing | clk_core within about 5% of the period before the tree (specification; a report, `make report-place`) | not measured in r25; -4.4 ps in run r15 |
+
+## DAC lane offsets
+
+The offset is a data bit's arrival at its pin minus its lane clock's, for the
+same clk_tx edge. Each lane at each corner and edge, from check-lanes on run
+r25's routed block with sign-off's SPEF (`doc/lane_offsets.rst`, generated):
+
+| Lane | Corner | Edge | Earliest (ps) | Latest (ps) | Margin to ±120 ps (ps) |
+|---|---|---|---|---|---|
+| 0 | SS | rising | -29.6 | -10.2 | 90.4 |
+| 0 | SS | falling | -34.8 | -20.0 | 85.2 |
+| 0 | FF | rising | -12.4 | -1.0 | 107.6 |
+| 0 | FF | falling | -9.9 | -5.0 | 110.1 |
+| 1 | SS | rising | -27.9 | -8.2 | 92.1 |
+| 1 | SS | falling | -31.5 | -18.9 | 88.5 |
+| 1 | FF | rising | -11.0 | +0.3 | 109.0 |
+| 1 | FF | falling | -7.5 | -3.9 | 112.5 |
+| 2 | SS | rising | -26.8 | -10.5 | 93.2 |
+| 2 | SS | falling | -32.0 | -17.3 | 88.0 |
+| 2 | FF | rising | -10.4 | -0.6 | 109.6 |
+| 2 | FF | falling | -8.0 | -3.0 | 112.0 |
+| 3 | SS | rising | -29.8 | -14.4 | 90.2 |
+| 3 | SS | falling | -32.2 | -19.0 | 87.8 |
+| 3 | FF | rising | -11.8 | -3.1 | 108.2 |
+| 3 | FF | falling | -8.4 | -4.7 | 111.6 |
 
 ## Using the repository
 
@@ -127,6 +215,7 @@ and a change needs a reason from a report, a review or a failing test.
 - `doc/interface.rst`: ports, port timing, registers, memory windows and the
   outcome wherever requests meet.
 - `doc/integration.rst`: what the chip team must provide and expect.
+- `doc/lane_offsets.rst`: the DAC lane offsets of the release run (generated).
 - `doc/design_review.rst`: the review findings and the test or run that
   covers each.
 - `doc/checks.rst`: the project's own checks and the time of CI.
