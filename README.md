@@ -25,8 +25,7 @@ NUM_CORES=8` from a clean checkout with an empty build folder
 and record not applicable), `signoff run signoff/dpd.toml --release` passes
 with `signoff/pending` empty, all 14 steps of its check sequence pass
 (sign-off and 13 of the project's own, the read-backs of the hand-off views
-among them), and `make handoff`
-wrote every view. The commits after c746560 change documents and records only.
+among them), and `make handoff` wrote every view. The commits after c746560 change documents and records only.
 
 | Hand-off file (`build/handoff`) | Content |
 |---|---|
@@ -85,8 +84,9 @@ What changed for 1.0:
 - The hand-off constraints stand alone, one file for each mode and corner,
   and read back in plain OpenSTA with sign-off's slack to 0.001 ps. The
   Liberty views were written without parasitics and without the lane clocks'
-  arcs up to run r22; they now match the flat block's port timing, and the
-  LEF is checked against the floorplan.
+  arcs up to run r22. They now give the flat block's clock insertion exactly
+  and its port setup within 2.5 ps without derates (check-handoff-views), and
+  the LEF is checked against the floorplan.
 - The limits are the specification's: a planned size of 52,000 cells, which
   sign-off bounds at 1.5 times at synthesis, and the outline at RTL freeze as
   a goal of at most 22,864 µm².
