@@ -91,6 +91,7 @@ module dpd #(
   logic [11:0] win_addr;
   logic [31:0] win_wdata;
   logic        win_ack;
+  logic        win_idle;
   logic        win_error;
   logic [31:0] win_rdata;
 
@@ -239,6 +240,7 @@ module dpd #(
     .win_addr            (win_addr),
     .win_wdata           (win_wdata),
     .win_ack             (win_ack),
+    .win_idle            (win_idle),
     .win_error           (win_error),
     .win_rdata           (win_rdata),
     .pass_busy           (pass_busy),
@@ -305,6 +307,7 @@ module dpd #(
     .win_addr            (win_addr),
     .win_wdata           (win_wdata),
     .win_ack             (win_ack),
+    .win_idle            (win_idle),
     .win_error           (win_error),
     .win_rdata           (win_rdata),
     .loop_gain           (loop_gain),

@@ -12,6 +12,7 @@ module dpd_engine #(
   input  logic [11:0]      win_addr,
   input  logic [31:0]      win_wdata,
   output logic             win_ack,
+  output logic             win_idle,
   output logic             win_error,
   output logic [31:0]      win_rdata,
   input  logic [31:0]      loop_gain,
@@ -322,6 +323,7 @@ module dpd_engine #(
   assign win_in_table = (win_addr_q[11:10] == 2'b01);
   assign win_in_capture = (win_addr_q[11:10] == 2'b10);
   assign win_ack = (win_state == W_ACK);
+  assign win_idle = (win_state == W_IDLE);
   assign win_issue = (win_state == W_TABLE) && eng_free[win_antenna];
   assign win_write = (win_op_q == OP_WRITE);
 
