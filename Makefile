@@ -9,13 +9,11 @@ SIGNOFF_CONFIG := signoff/dpd.toml
 .PHONY: test model-test unit-test bench-signoff early signoff
 
 -include flow/flow.mk
-include flow/eco1.mk
 include flow/handoff.mk
 include checks/checks.mk
 include checks/scan.mk
 include checks/coverage.mk
 include checks/handoff.mk
-include checks/eco1.mk
 
 # Reference model
 model-test:

@@ -6,28 +6,17 @@ HANDOFF_DIR := $(abspath $(BUILD)/handoff)
 HANDOFF_WORK := $(FLOW_WORK)/handoff
 HANDOFF_SDC_CORNERS := slow typical fast
 
-# Release 1.0 from the flow's results
+# Views from the flow's results
 HANDOFF_RESULTS = $(FLOW_RESULTS)
 HANDOFF_LOGS = $(FLOW_LOGS)
 HANDOFF_ORFS = $(ORFS)
 
-# Release 1.1 from the ECO's results, into folders of its own
-ECO1_HANDOFF_DIR := $(abspath $(BUILD)/handoff-eco1)
-ECO1_HANDOFF_WORK := $(FLOW_WORK)/handoff-eco1
-eco1-handoff: HANDOFF_DIR = $(ECO1_HANDOFF_DIR)
-eco1-handoff: HANDOFF_WORK = $(ECO1_HANDOFF_WORK)
-eco1-handoff: HANDOFF_RESULTS = $(ECO1_RESULTS)
-eco1-handoff: HANDOFF_LOGS = $(ECO1_LOGS)
-eco1-handoff: HANDOFF_ORFS = $(ECO1_ORFS)
-
-.PHONY: handoff eco1-handoff
+.PHONY: handoff
 
 # Layout, abstract, parasitics and timing view for each corner, netlist, and constraints by mode and corner
 # The constraints need the parasitics, and the timing views need the constraints, so the three run in
 # that order. The six constraint sessions run side by side on one thread each.
 handoff: $(FLOW_RESULTS)/6_final.gds
-eco1-handoff: $(ECO1_RESULTS)/6_final.gds
-handoff eco1-handoff:
 	mkdir -p $(HANDOFF_DIR) $(HANDOFF_WORK)
 	rm -f $(HANDOFF_DIR)/*.sdc $(HANDOFF_DIR)/*.lib $(HANDOFF_DIR)/lane_offsets.rst
 	for corner in slow fast; do \
@@ -44,20 +33,6 @@ handoff eco1-handoff:
 	cp $(HANDOFF_RESULTS)/6_final.gds $(HANDOFF_DIR)/dpd.gds
 	cp $(HANDOFF_RESULTS)/6_final.v $(HANDOFF_DIR)/dpd.v
 	ls -l $(HANDOFF_DIR)
-
-.PHONY: eco1-views-of-record
-
-# Views of record of release 1.1, copied from its hand-off
-# The views must come from the ECO layout that stands in the build now, so the hand-off's constraints,
-# which name their layout by checksum, are compared with it first.
-ECO1_VIEWS := views/release-1.1
-ECO1_VIEW_FILES := dpd.lef dpd_slow.lib dpd_fast.lib
-eco1-views-of-record:
-	layout=$$(sha256sum $(ECO1_RESULTS)/6_final.odb | cut -d ' ' -f 1) && \
-	  grep -qx "# 6_final.odb sha256 $$layout" $(ECO1_HANDOFF_DIR)/dpd_func_slow.sdc || \
-	  { echo "eco1-views-of-record: $(ECO1_HANDOFF_DIR) was not written from $(ECO1_RESULTS)/6_final.odb"; exit 1; }
-	cp $(addprefix $(ECO1_HANDOFF_DIR)/,$(ECO1_VIEW_FILES)) $(ECO1_VIEWS)/
-	cd $(ECO1_VIEWS) && sha256sum $(ECO1_VIEW_FILES)
 
 .PHONY: lane-table
 

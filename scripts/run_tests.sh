@@ -27,13 +27,11 @@ run_step() {
 run_step model make --no-print-directory model-test
 run_step units make --no-print-directory unit-test
 run_step signoff-function make --no-print-directory bench-signoff
-run_step eco1-signoff-function make --no-print-directory eco1-bench-signoff
 run_step fourstate make --no-print-directory check-fourstate
 run_step flow make --no-print-directory ci-flow
 run_step floorplan-check make --no-print-directory check-floorplan
 run_step utilization make --no-print-directory check-utilization
 run_step early make --no-print-directory early
-run_step eco1-early make --no-print-directory eco1-early
 
 if [ "${failed}" -gt 0 ]; then
   echo "failed steps: ${failed_steps[*]}"
