@@ -120,7 +120,7 @@ Clocks
      - 491.52 MHz from the converter PLL, asynchronous to clk_core
      - 158.5 ps, 100.7 ps
    * - clk_obs
-     - 491.52 MHz, forwarded by the observation ADC with its data and asynchronous to every other clock
+     - 491.52 MHz, forwarded by the observation ADC with its data, asynchronous to every other clock in phase but with the frequency of clk_tx, from the same reference. The offset search takes one offset for a whole capture, so a clock that drifts against clk_tx lets a pass learn from pairs that slip by a sample inside the capture.
      - 189.3 ps, 122.5 ps
    * - scan_clk
      - 100 MHz from the tester, used only while test_mode is 1

@@ -39,7 +39,7 @@ Every port is a scalar or a packed vector. Resets are active low.
      - in
      - 1
      -
-     - observation clock, 491.52 MHz, asynchronous to every other clock
+     - observation clock, 491.52 MHz, at the frequency of clk_tx and from the same reference, at any phase against every other clock
    * - scan_clk
      - in
      - 1
@@ -129,7 +129,7 @@ Every port is a scalar or a packed vector. Resets are active low.
      - out
      - 1
      - clk_cfg
-     - interrupt, high while any enabled status bit is set
+     - interrupt, a register that follows STATUS and IRQ_ENABLE one clk_cfg cycle after either changes, high while any enabled status bit is set
    * - test_mode
      - in
      - 1
@@ -153,6 +153,14 @@ Every port is a scalar or a packed vector. Resets are active low.
 
 AXI4-Lite has no AxPROT or AxCACHE ports on this block, because the block does
 not use them.
+
+The block takes one write and one read at a time. AWREADY stays 0 from the AW
+handshake and WREADY from the W handshake until the B handshake, and ARREADY
+stays 0 from the AR handshake until the R handshake. A write is taken up once
+both its AW and W handshakes have completed. Accesses are served in the order in
+which they are taken up, a write first when a write and a read are taken up at
+the same edge, and each takes effect no later than the edge at which its BVALID
+or RVALID rises.
 
 Port timing
 -----------
@@ -209,6 +217,11 @@ cfr_ready is a register. It is 0 while any lane FIFO lacks room for every sample
 in flight plus two, while the clk_core domain is in reset, and while the clk_tx
 domain is in reset. At full rate the block accepts one beat every cycle.
 
+When rst_tx_n is first sampled 0 at clk_tx edge a, cfr_ready is 0 from at most
+7.4 ns after edge a (one clk_tx cycle and six clk_core cycles, three of them for
+an instant that is being accepted), and it can fall as early as 3.8 ns after it.
+Beats accepted in between are dropped at the FIFO write.
+
 DAC lanes
 ---------
 
@@ -223,7 +236,15 @@ Lane framing counts clk_tx rising edges. Edge 0 is the first rising edge of
 clk_tx at which rst_tx_n is sampled 1. The I word of a sample is driven after an
 even-numbered edge and its Q word after the next, odd-numbered edge. The four
 lanes start together on one even edge, once every lane FIFO holds at least two
-samples, and then carry the same instant in the same clk_tx cycles. If any lane
+samples, and then carry the same instant in the same clk_tx cycles.
+
+An instant whose last beat is accepted at time t is in every lane FIFO, and is
+read at any sample slot from t + 24.9 ns on (21 clk_core cycles to the FIFO
+write and three clk_tx cycles for the write pointer to cross). With the lanes at
+their start level, where at most one earlier sample of the lane is still waiting
+when the instant can first be read, the clk_tx edge after which its I word is
+driven comes at most 35.1 ns after t. The lane's clock-to-pin delay, given in the
+timing views, comes on top. If any lane
 FIFO is empty at a sample slot, all four lanes send zero for that slot and the
 underflow count rises by one. While the clk_tx or clk_core domain is in reset,
 and until the lanes restart, every lane sends zero.
@@ -255,7 +276,7 @@ The table gives the effect of each reset asserted alone.
      - Effect
    * - rst_core_n
      - 40 ns
-     - datapath flushed; cfr_ready 0; lane and observation FIFOs cleared; lanes send zero until they restart together; a learning pass ends as failed without a swap; TABLE_VALID and ACTIVE_HALF return to 0, so every antenna runs at unity gain until its tables are swapped in again (the table memories keep their contents); table and capture windows answer SLVERR, including an access outstanding when the reset asserts
+     - datapath flushed; cfr_ready 0; an instant cut by the reset does not set STATUS.INSTANT_ERROR, although beats of it that the source offers after the reset do (an index other than 0 while no instant is open), and whether a break in the last three clk_core cycles before the domain enters reset sets it is free; lane and observation FIFOs cleared; lanes send zero until they restart together; a learning pass ends as failed without a swap; TABLE_VALID and ACTIVE_HALF return to 0, so every antenna runs at unity gain until its tables are swapped in again (the table memories keep their contents); table and capture windows answer SLVERR, including an access outstanding when the reset asserts
    * - rst_cfg_n
      - 40 ns
      - AXI ready and valid outputs 0; registers return to their reset values, except TABLE_STATUS, which belongs to the clk_core domain and keeps its value; a write in progress takes effect or not as given below
@@ -361,7 +382,7 @@ ignore writes.
      - LEARN_STATUS
      - RO
      - 0x00000000
-     - [0] BUSY, [3:1] STEP, [5:4] ANTENNA of the last pass, [7:6] OFFSET chosen (two's complement), [8] FAIL_UNDERFLOW, [9] FAIL_KILLED, [10] FAIL_TX_RESET, [11] FAIL_OBS_RESET, [12] FAIL_CORE_RESET, [13] FAIL_ABORT
+     - [0] BUSY, [3:1] STEP, [5:4] ANTENNA of the last pass, [7:6] OFFSET chosen (two's complement), [8] FAIL_UNDERFLOW, [9] FAIL_KILLED (a discarded beat of the antenna), [10] FAIL_TX_RESET, [11] FAIL_OBS_RESET, [12] FAIL_CORE_RESET, [13] FAIL_ABORT
    * - 0x001C
      - OBS_DELAY
      - RW
@@ -395,6 +416,34 @@ DECERR.
 LEARN_STATUS.STEP is 0 when idle, then 1 (fill), 2 (capture), 3 (align),
 4 (update) and 5 (swap). A pass started while BUSY is 1 is ignored.
 
+Register timing
+---------------
+
+A write to CONFIG or to a tap applies to every beat accepted at or after the
+clk_core edge at which its BVALID rises, and a beat already in the datapath may
+take either value. TABLE_CONTROL.SWAP acts before its BVALID rises, so every beat
+accepted from then on reads the new half.
+
+A read returns the registers as they stand just before the clk_cfg edge at which
+its RVALID rises. The status registers change at a clk_cfg edge, placed against
+the event at the ports as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event at the ports
+     - Registers
+     - Edge at which they change
+   * - a zero sample slot on the lanes (an underflow)
+     - STATUS.UNDERFLOW, UNDERFLOW_COUNT
+     - from 0.5 ns before to 1.3 ns after the clk_tx edge after which the slot's zero I word is driven, so the block counts the slot about when it is driven
+   * - a broken instant at the CFR port
+     - STATUS.INSTANT_ERROR
+     - the third or fourth clk_core edge after the edge at which the instant breaks (the edge that accepts the breaking beat, or the first edge inside the instant without a beat)
+   * - TABLE_CONTROL.SWAP
+     - TABLE_STATUS
+     - two clk_core cycles before the edge at which the SWAP's BVALID rises
+
 Memory windows
 --------------
 
@@ -422,8 +471,14 @@ Memory windows
      -
      - DECERR
 
-A window access takes a free cycle of the memory and completes within 24
-clk_core cycles.
+A window access takes a free cycle of its memory. It is answered within 24
+clk_core cycles of its last handshake, or of the response of the access served
+before it, unless its memory is held (see "Requests that meet").
+
+After a pass that ended as failed, the capture windows hold the samples that the
+pass stored before it ended, and their earlier content beyond those. The
+antenna's shadow halves then hold the fill and any updates that the pass made
+before it ended.
 
 Errors
 ------
@@ -489,6 +544,8 @@ Requests that meet
      - the pass ends at once as failed with FAIL_CORE_RESET
    * - TABLE_CONTROL.SWAP while clk_core is in reset
      - OKAY, and nothing is swapped
+   * - access that needs the engine, with its handshakes in the last cycles of rst_core_n
+     - the block takes the access up at the second clk_cfg edge after its last handshake (or after the response of the access served before it) and judges it by the clk_core domain at that edge. If the domain is still in reset, the access meets rst_core_n as given above and in "Errors", and otherwise it is served as usual. The domain is in reset from the second clk_core edge that samples rst_core_n low to the second edge that samples it high.
    * - rst_cfg_n during a learning pass
      - the pass goes on in clk_core, and BUSY, STEP and its end are reported again once the registers are out of reset
    * - window access to an antenna whose beats arrive in every cycle (possible only with broken instants)
@@ -528,3 +585,9 @@ the reference capture, rst_tx_n or rst_obs_n between marking and the end of both
 captures, or a lane underflow between the launch of the marked sample and the end
 of both captures. rst_core_n and ABORT end a pass at any step. The CFR stream
 must therefore run at its sample rate from START until the captures end.
+
+Do not write CONFIG or a tap from START until the captures end (STEP 3 or
+later). The observation records the lanes as those settings shape them, while
+the update corrects the tables that the fill copied, so a pass after such a
+write can swap in tables learned from samples sent with other settings. The
+block does not detect such a write.

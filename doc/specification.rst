@@ -217,21 +217,28 @@ from what one lane must hold:
      - 3
      - The read pointer reaches clk_core after one clk_tx and two clk_core cycles (about 4 ns), which is one sample at 4.07 ns a sample. The write pointer reaches clk_tx after one clk_core cycle, two synchronizer cycles and up to one cycle of sampling phase (about 7 ns), which is two samples at one write every 3.57 ns.
    * - start level
-     - 2
-     - The lanes start once every FIFO holds two samples, so the read side runs two samples behind.
+     - 3
+     - The lanes start once every FIFO holds two samples, so the read side starts two samples behind. In a running stream it can be three samples behind, depending on the phase of clk_tx against clk_core.
    * - full-rate burst
-     - 5
-     - The rest of the 16 entries.
+     - 4
+     - The rest of the 16 entries, or 5 while the read side is two samples behind.
 
 At full rate a lane is written every 4 clk_core cycles (3.571 ns) and read every
 2 clk_tx cycles (4.069 ns). A 128-beat burst writes 32 samples per lane in
-114.3 ns, while 28.1 are read, so it leaves about four samples of excess
-against five free entries. The excess grows by 0.031 samples per beat, so a
-burst of up to about 160 beats passes without a stall, and a 256-beat burst
-(7.8 samples of excess) stalls. The peak-rate figure is therefore taken over a
-128-beat burst, and its goal is 1,000 beats per 1,000 cycles. Sustained traffic
-at 4 × 245.76 MS/s must see no stall cycle after start-up. A deeper FIFO needs
-this derivation to be redone.
+114.3 ns, while 28.1 are read, so it leaves about four samples of excess. The
+excess grows by 0.031 samples per beat, and a 256-beat burst (7.8 samples of
+excess) always stalls.
+
+The peak-rate figure is taken over a 128-beat burst that starts with the lane
+FIFOs empty. The read side is then two samples behind, so the four samples of
+excess meet five free entries and the burst passes without a stall, at 1,000
+beats per 1,000 cycles, which is the goal. On a stream that already runs at
+4 × 245.76 MS/s the read side can be three samples behind, and the same burst
+then meets four free entries and stalls 2 to 8 cycles (942 to 985 beats per
+1,000 cycles), depending on the phase of clk_tx against clk_core. The
+testbench's bursts follow a paced stream at one phase of the two clocks, at
+which they do not stall. Sustained traffic at 4 × 245.76 MS/s must see no stall
+cycle after start-up. A deeper FIFO needs this derivation to be redone.
 
 The observation FIFO holds 8 samples from clk_obs to clk_core. The engine takes
 one sample every clk_core cycle, so the FIFO never fills.
