@@ -65,6 +65,7 @@ module dpd #(
   logic cfg_rst;
   logic cfg_run;
   logic tx_rst;
+  logic tx_rst_early;
   logic obs_rst;
   logic core_rst_tx;
   logic core_rst_obs;
@@ -75,6 +76,7 @@ module dpd #(
   logic [3:0][1:0][XTALK_TAPS-1:0][15:0] xtalk_taps;
   logic [31:0]                           loop_gain;
   logic [15:0]                           obs_delay;
+  logic [15:0]                           pass_obs_delay;
   logic [3:0]                            active_half;
   logic [3:0]                            table_valid;
 
@@ -94,12 +96,16 @@ module dpd #(
   logic        win_idle;
   logic        win_error;
   logic [31:0] win_rdata;
+  logic        win_landed;
 
   logic        pass_busy;
   logic [2:0]  pass_step;
+  logic [1:0]  pass_antenna;
   logic        pass_failed;
-  logic [4:0]  pass_fail_cause;
+  logic [5:0]  pass_fail_cause;
   logic [1:0]  pass_offset;
+  logic        pass_report;
+  logic        pass_report_ack;
   logic [1:0]  instant_error_event;
   logic [1:0]  underflow_event;
 
@@ -184,6 +190,7 @@ module dpd #(
     .cfg_rst      (cfg_rst),
     .cfg_run      (cfg_run),
     .tx_rst       (tx_rst),
+    .tx_rst_early (tx_rst_early),
     .obs_rst      (obs_rst),
     .core_rst_tx  (core_rst_tx),
     .core_rst_obs (core_rst_obs),
@@ -243,11 +250,15 @@ module dpd #(
     .win_idle            (win_idle),
     .win_error           (win_error),
     .win_rdata           (win_rdata),
+    .win_landed          (win_landed),
     .pass_busy           (pass_busy),
     .pass_step           (pass_step),
+    .pass_antenna        (pass_antenna),
     .pass_failed         (pass_failed),
     .pass_fail_cause     (pass_fail_cause),
     .pass_offset         (pass_offset),
+    .pass_report         (pass_report),
+    .pass_report_ack     (pass_report_ack),
     .table_valid         (table_valid),
     .active_half         (active_half),
     .instant_error_event (instant_error_event),
@@ -301,6 +312,7 @@ module dpd #(
   dpd_control u_control (
     .clk                 (core_clock),
     .rst                 (core_rst),
+    .cfg_rst             (cfg_rst),
     .scan_en             (scan_en),
     .win_req             (win_req),
     .win_op              (win_op),
@@ -310,12 +322,18 @@ module dpd #(
     .win_idle            (win_idle),
     .win_error           (win_error),
     .win_rdata           (win_rdata),
+    .win_landed          (win_landed),
     .loop_gain           (loop_gain),
+    .obs_delay           (obs_delay),
+    .pass_obs_delay      (pass_obs_delay),
     .pass_busy           (pass_busy),
     .pass_step           (pass_step),
+    .pass_antenna        (pass_antenna),
     .pass_failed         (pass_failed),
     .pass_fail_cause     (pass_fail_cause),
     .pass_offset         (pass_offset),
+    .pass_report         (pass_report),
+    .pass_report_ack     (pass_report_ack),
     .table_valid         (table_valid),
     .active_half         (active_half),
     .instant_error       (instant_error),
@@ -352,6 +370,7 @@ module dpd #(
     .clk_tx          (tx_clock),
     .core_rst        (core_rst),
     .tx_rst          (tx_rst),
+    .tx_rst_early    (tx_rst_early),
     .core_rst_tx     (core_rst_tx),
     .tx_rst_core     (tx_rst_core),
     .scan_en         (scan_en),
@@ -388,7 +407,7 @@ module dpd #(
     .obs_data     (obs_data),
     .launch_event (launch_event),
     .capture_arm  (obs_arm),
-    .obs_delay    (obs_delay),
+    .obs_delay    (pass_obs_delay),
     .obs_valid    (obs_valid),
     .obs_sample   (obs_sample),
     .obs_done     (obs_done),

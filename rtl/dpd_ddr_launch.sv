@@ -3,6 +3,7 @@
 module dpd_ddr_launch (
   input  logic clk,
   input  logic rst,
+  input  logic rst_late,
   input  logic hi,
   input  logic lo,
   output logic pin
@@ -25,11 +26,12 @@ module dpd_ddr_launch (
 
   // Clear the falling flop only after the rising one
   // The pair needs a reset because an unknown state would never clear. The
-  // falling flop waits until rise is low, so a high phase in progress when
-  // the reset arrives ends at its falling edge and the pin then stays low,
+  // falling flop takes it from rst_late, one clock after the rising flop, and
+  // only once rise is low, so the last word before the reset leaves whole and
+  // a high phase in progress ends at its falling edge. The pin then stays low,
   // lane clock included, until the first rising edge after the reset.
   always_ff @(negedge clk) begin
-    if (rst & ~rise) begin
+    if (rst_late & ~rise) begin
       fall <= 1'b0;
     end else begin
       fall <= lo ^ rise;

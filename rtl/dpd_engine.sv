@@ -5,6 +5,7 @@ module dpd_engine #(
 ) (
   input  logic             clk,
   input  logic             rst,
+  input  logic             cfg_rst,
   input  logic             scan_en,
 
   input  logic             win_req,
@@ -15,13 +16,19 @@ module dpd_engine #(
   output logic             win_idle,
   output logic             win_error,
   output logic [31:0]      win_rdata,
+  output logic             win_landed,
   input  logic [31:0]      loop_gain,
+  input  logic [15:0]      obs_delay,
+  output logic [15:0]      pass_obs_delay,
 
   output logic             pass_busy,
   output logic [2:0]       pass_step,
+  output logic [1:0]       pass_antenna,
   output logic             pass_failed,
-  output logic [4:0]       pass_fail_cause,
+  output logic [5:0]       pass_fail_cause,
   output logic [1:0]       pass_offset,
+  output logic             pass_report,
+  input  logic             pass_report_ack,
   output logic [3:0]       table_valid,
   output logic [3:0]       active_half,
   input  logic             instant_error,
@@ -140,13 +147,14 @@ module dpd_engine #(
   pass_state_t        pass_state;
   fill_state_t        fill_state;
   update_state_t      update_state;
-  logic [1:0]         pass_antenna;
   logic [3:0]         pass_onehot;
   logic               start_pass;
   logic               abort_pass;
+  logic               cfg_rst_seen;
+  logic               cfg_abort;
   logic               end_pass;
   logic               end_failed;
-  logic [4:0]         end_cause;
+  logic [5:0]         end_cause;
   logic [6:0]         fill_entry;
   logic [8:0]         k;
   logic [8:0]         k_minus;
@@ -410,6 +418,18 @@ module dpd_engine #(
     end
   end
 
+  // Note whether the window write reached its memory
+  // The table pair loads its write enable under the same condition, so the memory cycle follows
+  // at the next edge whatever the reset does. Only a new request clears this flop, never rst,
+  // because the register block reads it after the reset to answer the write that the reset cut off.
+  always_ff @(posedge clk) begin
+    if (win_state == W_IDLE && win_req) begin
+      win_landed <= 1'b0;
+    end else if (win_req_q && win_write && !rst) begin
+      win_landed <= 1'b1;
+    end
+  end
+
   assign window_enable = (win_state != W_IDLE) || win_req;
 
   dpd_clock_gate u_window_gate (
@@ -440,6 +460,7 @@ module dpd_engine #(
     if (start_pass) begin
       gain_i <= loop_gain[31:16];
       gain_q <= loop_gain[15:0];
+      pass_obs_delay <= obs_delay;
       // Shifts beyond 33 give the same zero update as 33, because |u| <= 2**31
       if (win_wdata_q[13:8] > 6'd33) begin
         round_shift <= 6'd33;
@@ -451,10 +472,20 @@ module dpd_engine #(
 
   // Sequence the pass
 
+  // Follow the register reset one cycle late
+  // A register reset in steps 1 and 2 returns the bypass and the taps to their reset values
+  // while the captures run, so it fails the pass. The copy rises no earlier than the edge at
+  // which a START or ABORT written just before the reset is decoded, and that command wins.
+  always_ff @(posedge clk) begin
+    cfg_rst_seen <= cfg_rst;
+  end
+
+  assign cfg_abort = cfg_rst_seen && (pass_state == P_FILL || pass_state == P_CAPTURE);
+
   always_comb begin
     end_pass = 1'b0;
     end_failed = 1'b0;
-    end_cause = 5'd0;
+    end_cause = 6'd0;
     if (abort_pass) begin
       end_pass = 1'b1;
       end_failed = 1'b1;
@@ -463,6 +494,10 @@ module dpd_engine #(
       end_pass = 1'b1;
       end_failed = 1'b1;
       end_cause[3:0] = capture_fail;
+    end else if (cfg_abort) begin
+      end_pass = 1'b1;
+      end_failed = 1'b1;
+      end_cause[5] = 1'b1;
     end else if (pass_state == P_SWAP && drain_count == 2'd0) begin
       end_pass = 1'b1;
     end
@@ -475,7 +510,7 @@ module dpd_engine #(
       pass_state <= P_IDLE;
       pass_antenna <= 2'd0;
       pass_failed <= 1'b0;
-      pass_fail_cause <= 5'd0;
+      pass_fail_cause <= 6'd0;
       pass_offset <= 2'd0;
       capture_start <= 1'b0;
       capture_stop <= 1'b0;
@@ -486,7 +521,7 @@ module dpd_engine #(
         pass_state <= P_FILL;
         pass_antenna <= win_wdata_q[1:0];
         pass_failed <= 1'b0;
-        pass_fail_cause <= 5'd0;
+        pass_fail_cause <= 6'd0;
         pass_offset <= 2'd0;
       end else if (end_pass) begin
         pass_state <= P_IDLE;
@@ -529,6 +564,19 @@ module dpd_engine #(
           end
         endcase
       end
+    end
+  end
+
+  // Hold the end of a pass until the register block takes it
+  // The register block raises the acknowledge only once what it took can no longer be lost to
+  // its own reset, so the acknowledge is obeyed in every cycle.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pass_report <= 1'b0;
+    end else if (end_pass) begin
+      pass_report <= 1'b1;
+    end else if (pass_report_ack) begin
+      pass_report <= 1'b0;
     end
   end
 
@@ -761,7 +809,7 @@ module dpd_engine #(
     end
   end
 
-  assign pass_issue = pass_want && eng_free[pass_antenna] && !abort_pass;
+  assign pass_issue = pass_want && eng_free[pass_antenna] && !abort_pass && !cfg_abort;
 
   always_ff @(posedge clk) begin
     if (rst) begin

@@ -3,6 +3,7 @@
 module dpd_lane_reader (
   input  logic             clk,
   input  logic             rst,
+  input  logic             rst_early,
   input  logic             core_rst,
   input  logic             flush_ack,
   input  logic [3:0][4:0]  fifo_count,
@@ -15,7 +16,8 @@ module dpd_lane_reader (
   output wire  [3:0][7:0]  word_hi,
   output wire  [3:0][7:0]  word_lo,
   output logic             launch_event,
-  output logic             underflow_event
+  output logic             underflow_event,
+  output logic             launch_rst
 );
 
   logic             odd_next;
@@ -49,6 +51,12 @@ module dpd_lane_reader (
       odd_next <= ~odd_next;
     end
   end
+
+  // Reset the launch flops at the first even edge after rst_tx_n falls
+  // rst_early comes one clock ahead of rst. Resetting at an even edge keeps
+  // an I word from leaving without its Q word, and the lane clock gives no
+  // pulse for the byte left on the pins.
+  assign launch_rst = rst | (rst_early & ~odd_next);
 
   // Check the FIFO levels
   always_comb begin

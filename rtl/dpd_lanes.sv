@@ -5,6 +5,7 @@ module dpd_lanes (
   input  logic             clk_tx,
   input  logic             core_rst,
   input  logic             tx_rst,
+  input  logic             tx_rst_early,
   input  logic             core_rst_tx,
   input  logic             tx_rst_core,
   input  logic             scan_en,
@@ -39,6 +40,8 @@ module dpd_lanes (
   logic             underflow_event;
   logic             underflow_toggle;
   logic             underflow_last;
+  logic             launch_rst;
+  logic             launch_rst_late;
 
   // Follow the reader's hold on the write side
   // The write side stops, clears its pointers and acknowledges. One hold
@@ -71,6 +74,7 @@ module dpd_lanes (
   dpd_lane_reader u_reader (
     .clk(clk_tx),
     .rst(tx_rst),
+    .rst_early(tx_rst_early),
     .core_rst(core_rst_tx),
     .flush_ack(flush_ack_tx),
     .fifo_count(fifo_count),
@@ -82,7 +86,8 @@ module dpd_lanes (
     .word_hi(word_hi),
     .word_lo(word_lo),
     .launch_event(launch_event),
-    .underflow_event(underflow_event)
+    .underflow_event(underflow_event),
+    .launch_rst(launch_rst)
   );
 
   // Count underflows in the core domain
@@ -117,6 +122,13 @@ module dpd_lanes (
     end
   end
 
+  // Delay the launch reset for the falling launch flops
+  // The copy is clocked from clk_tx itself, not from a lane leaf, so that each
+  // leaf still drives only its own lane's launch flops.
+  always_ff @(posedge clk_tx) begin
+    launch_rst_late <= launch_rst;
+  end
+
   // Lane 0
   dpd_lane_fifo u_fifo_lane0 (
     .clk_wr(clk_core),
@@ -145,7 +157,8 @@ module dpd_lanes (
   for (genvar bit_index = 0; bit_index < 8; bit_index++) begin : u_launch_lane0_data
     dpd_ddr_launch u_pin (
       .clk(leaf_clk[0]),
-      .rst(tx_rst),
+      .rst(launch_rst),
+      .rst_late(launch_rst_late),
       .hi(word_hi[0][bit_index]),
       .lo(word_lo[0][bit_index]),
       .pin(dac_data[0][bit_index])
@@ -154,7 +167,8 @@ module dpd_lanes (
 
   dpd_ddr_launch u_launch_lane0_clk (
     .clk(leaf_clk[0]),
-    .rst(tx_rst),
+    .rst(launch_rst),
+    .rst_late(launch_rst_late),
     .hi(1'b1),
     .lo(1'b0),
     .pin(dac_clk[0])
@@ -185,7 +199,8 @@ module dpd_lanes (
   for (genvar bit_index = 0; bit_index < 8; bit_index++) begin : u_launch_lane1_data
     dpd_ddr_launch u_pin (
       .clk(leaf_clk[1]),
-      .rst(tx_rst),
+      .rst(launch_rst),
+      .rst_late(launch_rst_late),
       .hi(word_hi[1][bit_index]),
       .lo(word_lo[1][bit_index]),
       .pin(dac_data[1][bit_index])
@@ -194,7 +209,8 @@ module dpd_lanes (
 
   dpd_ddr_launch u_launch_lane1_clk (
     .clk(leaf_clk[1]),
-    .rst(tx_rst),
+    .rst(launch_rst),
+    .rst_late(launch_rst_late),
     .hi(1'b1),
     .lo(1'b0),
     .pin(dac_clk[1])
@@ -225,7 +241,8 @@ module dpd_lanes (
   for (genvar bit_index = 0; bit_index < 8; bit_index++) begin : u_launch_lane2_data
     dpd_ddr_launch u_pin (
       .clk(leaf_clk[2]),
-      .rst(tx_rst),
+      .rst(launch_rst),
+      .rst_late(launch_rst_late),
       .hi(word_hi[2][bit_index]),
       .lo(word_lo[2][bit_index]),
       .pin(dac_data[2][bit_index])
@@ -234,7 +251,8 @@ module dpd_lanes (
 
   dpd_ddr_launch u_launch_lane2_clk (
     .clk(leaf_clk[2]),
-    .rst(tx_rst),
+    .rst(launch_rst),
+    .rst_late(launch_rst_late),
     .hi(1'b1),
     .lo(1'b0),
     .pin(dac_clk[2])
@@ -265,7 +283,8 @@ module dpd_lanes (
   for (genvar bit_index = 0; bit_index < 8; bit_index++) begin : u_launch_lane3_data
     dpd_ddr_launch u_pin (
       .clk(leaf_clk[3]),
-      .rst(tx_rst),
+      .rst(launch_rst),
+      .rst_late(launch_rst_late),
       .hi(word_hi[3][bit_index]),
       .lo(word_lo[3][bit_index]),
       .pin(dac_data[3][bit_index])
@@ -274,7 +293,8 @@ module dpd_lanes (
 
   dpd_ddr_launch u_launch_lane3_clk (
     .clk(leaf_clk[3]),
-    .rst(tx_rst),
+    .rst(launch_rst),
+    .rst_late(launch_rst_late),
     .hi(1'b1),
     .lo(1'b0),
     .pin(dac_clk[3])

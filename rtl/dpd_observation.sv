@@ -26,8 +26,8 @@ module dpd_observation (
   logic        fifo_valid;
   logic [9:0]  received;
 
-  // Hold OBS_DELAY while armed
-  // The register may be written at any time. This copy changes only while
+  // Hold the pass's OBS_DELAY while armed
+  // The engine's copy changes only at START. This copy changes only while
   // the arm is low, so clk_obs reads a stable value when the arm reaches it.
   always_ff @(posedge clk_core) begin
     if (~capture_arm) begin

@@ -24,12 +24,16 @@ module dpd_regs #(
   input  logic        win_idle,
   input  logic        win_error,
   input  logic [31:0] win_rdata,
+  input  logic        win_landed,
 
   input  logic        pass_busy,
   input  logic [2:0]  pass_step,
+  input  logic [1:0]  pass_antenna,
   input  logic        pass_failed,
-  input  logic [4:0]  pass_fail_cause,
+  input  logic [5:0]  pass_fail_cause,
   input  logic [1:0]  pass_offset,
+  input  logic        pass_report,
+  output logic        pass_report_ack,
   input  logic [3:0]  table_valid,
   input  logic [3:0]  active_half,
   input  logic [1:0]  instant_error_event,
@@ -94,6 +98,7 @@ module dpd_regs #(
   logic        cmd_wait;
   logic        engine_done;
   logic        reset_done;
+  logic        landed_write;
   logic        local_done;
   logic        busy_done;
   logic        write_strobe;
@@ -107,11 +112,18 @@ module dpd_regs #(
   logic [5:0]  mu_shift;
   logic [1:0]  last_antenna;
   logic [1:0]  last_offset;
-  logic [5:0]  fail_bits;
+  logic [6:0]  fail_bits;
+  logic [6:0]  report_fail_bits;
   logic [16:0] underflow_sum;
   logic [4:0]  status_set;
   logic [4:0]  status_clear;
-  logic        pass_end;
+  logic        report_take;
+  logic        report_taken;
+  logic [1:0]  report_age;
+  logic        core_end;
+  logic        busy_running;
+  logic [1:0]  running_antenna;
+  logic        adopt_lost;
   logic        start_accepted;
   logic        start_in_reset;
   logic        lost_to_reset;
@@ -194,7 +206,12 @@ module dpd_regs #(
   assign reset_done = core_rst && ((cmd_wait && !win_ack) || (!cmd_wait && access_valid && needs_engine));
   assign local_done = access_valid && !needs_engine;
   assign access_done = engine_done | reset_done | busy_done | local_done;
-  assign lost_to_reset = reset_done && (in_table || in_capture);
+
+  // Answer OKAY to a table write that the clk_core reset cut off after its memory cycle
+  // The engine may already be in reset when this edge sees core_rst, so win_landed is a flop
+  // that the reset does not clear.
+  assign landed_write = cmd_wait && access_write && in_table && win_landed;
+  assign lost_to_reset = reset_done && (in_table || in_capture) && !landed_write;
 
   // Refuse engine accesses while an access from before rst_cfg_n is still running
   // Without a request outstanding the engine is idle, except after rst_cfg_n alone cut one off.
@@ -294,37 +311,72 @@ module dpd_regs #(
   assign tap_rdata = tap_value[access_addr[6:5]][access_addr[4]][access_addr[3:2]];
 
   // Track the learning pass
+  // The engine holds the end of each pass until it is taken here, which also covers an end while
+  // this domain was in reset. pass_active is kept only to report a pass cut off by the clk_core
+  // reset. A pass that outlived rst_cfg_n is adopted with its antenna, or reported as cut off when
+  // the clk_core reset arrives at the very edge of adoption.
   assign start_accepted = engine_done && win_op == OP_START && !win_error;
   assign start_in_reset = reset_done && start_request;
-  assign pass_end = pass_active && !pass_busy && !core_rst;
+  assign report_take = pass_report && !report_taken;
+  assign report_fail_bits = {pass_fail_cause[5:4], 1'b0, pass_fail_cause[3:0]};
+  assign core_end = pass_active && core_rst && !report_take;
+
+  // Acknowledge a report two edges after taking it
+  // A report taken at edge r or r+1 of rst_cfg_n is cleared with STATUS before any read can
+  // return it. Its acknowledge would rise at r+2 or later, where this reset holds it off, so the
+  // engine keeps the report and it is taken again after the reset. report_taken keeps a report
+  // from being taken twice while the engine has not yet cleared it.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      report_taken <= 1'b0;
+      report_age <= 2'd0;
+      pass_report_ack <= 1'b0;
+    end else begin
+      report_taken <= report_take || (report_taken && pass_report);
+      report_age <= {report_age[0], report_take};
+      pass_report_ack <= report_age[1];
+    end
+  end
+
+  // Follow the engine through this domain's reset
+  // These flops have no reset, so that the first edge out of reset still knows whether a pass was
+  // running just before it, and on which antenna, when rst_core_n arrives at that same edge.
+  always_ff @(posedge clk) begin
+    busy_running <= pass_busy && !core_rst;
+    running_antenna <= pass_antenna;
+  end
+
+  assign adopt_lost = !pass_active && core_rst && busy_running;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       pass_active <= 1'b0;
       last_antenna <= 2'd0;
       last_offset <= 2'd0;
-      fail_bits <= 6'd0;
+      fail_bits <= 7'd0;
     end else begin
       if (start_accepted || start_in_reset) begin
         last_antenna <= access_wdata[1:0];
         last_offset <= 2'd0;
-        fail_bits <= {1'b0, start_in_reset, 4'd0};
+        fail_bits <= {2'd0, start_in_reset, 4'd0};
       end
       if (start_accepted) begin
         pass_active <= 1'b1;
-      end else if (pass_active && core_rst) begin
+      end else if (report_take) begin
+        pass_active <= 1'b0;
+        last_antenna <= pass_antenna;
+        last_offset <= pass_offset;
+        fail_bits <= report_fail_bits;
+      end else if (core_end) begin
         pass_active <= 1'b0;
         fail_bits[4] <= 1'b1;
-      end else if (pass_end) begin
-        pass_active <= 1'b0;
-        last_offset <= pass_offset;
-        if (pass_failed) begin
-          fail_bits[3:0] <= pass_fail_cause[3:0];
-          fail_bits[5] <= pass_fail_cause[4];
-        end
-      end else if (pass_busy && !core_rst) begin
-        // Adopt a pass that outlived rst_cfg_n, so that BUSY and the end are still seen
+      end else if (adopt_lost) begin
+        last_antenna <= running_antenna;
+        last_offset <= 2'd0;
+        fail_bits <= 7'b0010000;
+      end else if (pass_busy && !core_rst && !pass_active) begin
         pass_active <= 1'b1;
+        last_antenna <= pass_antenna;
       end
     end
   end
@@ -334,8 +386,8 @@ module dpd_regs #(
     status_set = 5'd0;
     status_set[0] = |instant_error_event;
     status_set[1] = |underflow_event;
-    status_set[2] = pass_end && !pass_failed;
-    status_set[3] = (pass_end && pass_failed) || (pass_active && core_rst) || start_in_reset;
+    status_set[2] = report_take && !pass_failed;
+    status_set[3] = (report_take && pass_failed) || core_end || adopt_lost || start_in_reset;
     status_set[4] = engine_done && win_op == OP_SWAP && (win_rdata[3:0] != 4'd0);
   end
 
@@ -393,12 +445,16 @@ module dpd_regs #(
       register_rdata[1:0] = learn_antenna;
       register_rdata[13:8] = mu_shift;
     end else if (sel_learn_status) begin
-      // Show the end of a pass in the cycle it happens, so BUSY never reads 1 with STEP 0
-      register_rdata[0] = pass_active && !pass_end;
+      // Show a report in the cycle it is taken, so that BUSY 0 comes with the end of the pass
+      register_rdata[0] = (pass_step != 3'd0);
       register_rdata[3:1] = pass_step;
-      register_rdata[5:4] = last_antenna;
-      register_rdata[7:6] = pass_end ? pass_offset : last_offset;
-      register_rdata[13:8] = (pass_end && pass_failed) ? {pass_fail_cause[4], fail_bits[4], pass_fail_cause[3:0]} : fail_bits;
+      register_rdata[5:4] = report_take ? pass_antenna : last_antenna;
+      register_rdata[7:6] = report_take ? pass_offset : last_offset;
+      register_rdata[14:8] = report_take ? report_fail_bits : fail_bits;
+      // Show FAIL_CORE_RESET with the first idle STEP, which can come before it is stored
+      if (core_end && pass_step == 3'd0) begin
+        register_rdata[12] = 1'b1;
+      end
     end else if (sel_obs_delay) begin
       register_rdata[15:0] = obs_delay;
     end else if (sel_loop_gain) begin

@@ -16,6 +16,7 @@ module dpd_resets (
   output logic cfg_rst,
   output logic cfg_run,
   output logic tx_rst,
+  output logic tx_rst_early,
   output logic obs_rst,
 
   output logic core_rst_tx,
@@ -28,6 +29,7 @@ module dpd_resets (
   logic core_view_obs;
   logic tx_view_core;
   logic obs_view_core;
+  logic tx_port_sampled;
 
   // Synchronize each domain reset
   dpd_reset_sync u_reset_core (
@@ -56,6 +58,15 @@ module dpd_resets (
     .rst(tx_rst),
     .run()
   );
+
+  // Sample rst_tx_n once for the launch flops
+  // rst_tx_n is timed to clk_tx, so this flop shows its assertion one clock
+  // before tx_rst does, early enough to stop the lanes after a whole sample.
+  always_ff @(posedge clk_tx) begin
+    tx_port_sampled <= rst_tx_n;
+  end
+
+  assign tx_rst_early = ~tx_port_sampled & ~test_mode;
 
   dpd_reset_sync u_reset_obs (
     .clk(clk_obs),

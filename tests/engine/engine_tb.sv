@@ -74,13 +74,18 @@ module engine_tb #(
   logic [11:0] win_addr;
   logic [31:0] win_wdata;
   logic        win_ack;
+  logic        win_idle;
   logic        win_error;
   logic [31:0] win_rdata;
+  logic        win_landed;
   logic        pass_busy;
   logic [2:0]  pass_step;
+  logic [1:0]  pass_antenna;
   logic        pass_failed;
-  logic [4:0]  pass_fail_cause;
+  logic [5:0]  pass_fail_cause;
   logic [1:0]  pass_offset;
+  logic        pass_report;
+  logic        pass_report_ack;
   logic [3:0]  table_valid;
   logic [3:0]  active_half;
   logic [1:0]  instant_error_event;
@@ -89,6 +94,7 @@ module engine_tb #(
   logic [3:0][1:0][XTALK_TAPS-1:0][15:0] xtalk_taps;
   logic [31:0] loop_gain;
   logic [15:0] obs_delay;
+  logic [15:0] pass_obs_delay;
   logic        irq;
 
   // Sample the AXI outputs just before each clk_cfg edge
@@ -172,13 +178,18 @@ module engine_tb #(
     .win_addr            (win_addr),
     .win_wdata           (win_wdata),
     .win_ack             (win_ack),
+    .win_idle            (win_idle),
     .win_error           (win_error),
     .win_rdata           (win_rdata),
+    .win_landed          (win_landed),
     .pass_busy           (pass_busy),
     .pass_step           (pass_step),
+    .pass_antenna        (pass_antenna),
     .pass_failed         (pass_failed),
     .pass_fail_cause     (pass_fail_cause),
     .pass_offset         (pass_offset),
+    .pass_report         (pass_report),
+    .pass_report_ack     (pass_report_ack),
     .table_valid         (table_valid),
     .active_half         (active_half),
     .instant_error_event (instant_error_event),
@@ -195,20 +206,28 @@ module engine_tb #(
   ) u_control (
     .clk                 (clk_core),
     .rst                 (rst_core),
+    .cfg_rst             (rst_cfg),
     .scan_en             (scan_en),
     .win_req             (win_req),
     .win_op              (win_op),
     .win_addr            (win_addr),
     .win_wdata           (win_wdata),
     .win_ack             (win_ack),
+    .win_idle            (win_idle),
     .win_error           (win_error),
     .win_rdata           (win_rdata),
+    .win_landed          (win_landed),
     .loop_gain           (loop_gain),
+    .obs_delay           (obs_delay),
+    .pass_obs_delay      (pass_obs_delay),
     .pass_busy           (pass_busy),
     .pass_step           (pass_step),
+    .pass_antenna        (pass_antenna),
     .pass_failed         (pass_failed),
     .pass_fail_cause     (pass_fail_cause),
     .pass_offset         (pass_offset),
+    .pass_report         (pass_report),
+    .pass_report_ack     (pass_report_ack),
     .table_valid         (table_valid),
     .active_half         (active_half),
     .instant_error       (instant_error),
@@ -1297,6 +1316,186 @@ module engine_tb #(
     check_pass(0, 12, 32'h4D4F_F1A2, status_before, 1'b0);
   endtask
 
+  // rst_cfg_n over the end of a pass, in the capture step, and after an ABORT
+  // Here rst_cfg is the synchronized reset, so a write whose handshakes complete at edge h of clk_cfg
+  // counts as completed before the port reset when rst_cfg rises after edge h + 2.
+  task automatic test_cfg_reset_reports();
+    logic [31:0] status_before;
+    logic [31:0] learn_status;
+    logic [31:0] data;
+
+    begin_test("clk_cfg reset over the end of a pass");
+    true_shift = 0;
+    axi_write(LOOP_GAIN, 32'h4D4F_F1A2, OKAY);
+    axi_read(TABLE_STATUS, status_before, OKAY);
+    start_pass(2, 12);
+    wait (pass_step == 3'd4);
+    @(cfg_cb);
+    rst_cfg <= 1'b1;
+    wait (!pass_busy);
+    repeat (5) @(cfg_cb);
+    rst_cfg <= 1'b0;
+    check_pass(2, 12, 32'h4D4F_F1A2, status_before, 1'b0);
+
+    begin_test("clk_cfg reset in the capture step");
+    axi_read(TABLE_STATUS, status_before, OKAY);
+    start_pass(1, 24);
+    wait (pass_step == 3'd2);
+    reset_cfg(23);
+    wait_pass_end(learn_status, 2000);
+    expect_equal("LEARN_STATUS after clk_cfg reset in the capture", learn_status, 32'h0000_4010);
+    axi_read(STATUS, data, OKAY);
+    expect_equal("STATUS.PASS_FAILED", data[3], 1);
+    expect_equal("STATUS.PASS_DONE", data[2], 0);
+    axi_write(STATUS, 32'h0000_000C, OKAY);
+    axi_read(TABLE_STATUS, data, OKAY);
+    expect_equal("TABLE_STATUS after a failed pass", data, status_before);
+
+    begin_test("ABORT just before clk_cfg reset in the capture step");
+    idle_percent = 100;
+    start_pass(3, 24);
+    wait (pass_step == 3'd2);
+    repeat (10) @(cfg_cb);
+    axi_awaddr <= LEARN_CONTROL;
+    axi_awvalid <= 1'b1;
+    axi_wdata <= 32'h4000_1800;
+    axi_wstrb <= 4'b1111;
+    axi_wvalid <= 1'b1;
+    do begin
+      @(cfg_cb);
+    end while (!(cfg_cb.axi_awready && cfg_cb.axi_wready));
+    axi_awvalid <= 1'b0;
+    axi_wvalid <= 1'b0;
+    repeat (2) @(cfg_cb);
+    rst_cfg <= 1'b1;
+    repeat (23) @(cfg_cb);
+    rst_cfg <= 1'b0;
+    idle_percent = 10;
+    wait_pass_end(learn_status, 2000);
+    expect_equal("LEARN_STATUS after ABORT and clk_cfg reset", learn_status, 32'h0000_2030);
+    axi_read(STATUS, data, OKAY);
+    expect_equal("STATUS.PASS_FAILED", data[3], 1);
+    axi_write(STATUS, 32'h0000_000C, OKAY);
+  endtask
+
+  // The end of a pass against rst_cfg_n
+  // rst_cfg rises after clk_cfg edge r+1, where r is the first edge that samples rst_cfg_n low. The report
+  // of a pass is taken at the first clk_cfg edge after its end. Raising rst_cfg after the first, second or
+  // third clk_cfg edge after the end puts the take at r+1, r or r-1. Only a take at r-1 or earlier is in
+  // STATUS as a read latched at edge r returns it. Any later end must be shown once the reset is over.
+  // Keep STATUS as sampled in the last two low phases of clk_cfg
+  // At edge r+1, status_at_r holds what a read latched at edge r returns.
+  logic [4:0] status_at_r;
+  logic [4:0] status_at_r1;
+
+  always @(negedge clk_cfg) begin
+    status_at_r = status_at_r1;
+    status_at_r1 = u_regs.status;
+  end
+
+  task automatic test_cfg_reset_at_end();
+    logic [31:0] status_before;
+    logic [31:0] data;
+    bit readable;
+    string take_edge [3] = '{"r+1", "r", "r-1"};
+    for (int edges = 1; edges <= 3; edges++) begin
+      begin_test({"pass end taken at clk_cfg edge ", take_edge[edges - 1], " with rst_cfg_n"});
+      axi_read(TABLE_STATUS, status_before, OKAY);
+      start_pass(edges, 12);
+      wait (!pass_busy);
+      repeat (edges) @(cfg_cb);
+      readable = status_at_r[2];
+      rst_cfg <= 1'b1;
+      repeat (23) @(cfg_cb);
+      rst_cfg <= 1'b0;
+      repeat (4) @(cfg_cb);
+      expect_equal("PASS_DONE in a read latched at edge r", readable, edges == 3);
+      if (readable) begin
+        axi_read(STATUS, data, OKAY);
+        expect_equal("STATUS after the reset, for an end already readable", data, 0);
+      end else begin
+        check_pass(edges, 12, 32'h4000_0000, status_before, 1'b0);
+      end
+    end
+  endtask
+
+  // rst_core_n in the very cycle at which the registers leave reset during a pass
+  // The registers leave reset at edge q. rst_core rises after clk_core edge 2q-2 or 2q-1, so the engine
+  // is already reset at q in the first case and is reset at q in the second.
+  task automatic test_core_reset_at_adoption();
+    logic [31:0] learn_status;
+    logic [31:0] data;
+    for (int phase = 0; phase < 2; phase++) begin
+      begin_test($sformatf("rst_core_n as the registers leave reset, phase %0d", phase));
+      start_pass(3, 24);
+      do begin
+        repeat (20) @(cfg_cb);
+        axi_read(LEARN_STATUS, learn_status, OKAY);
+      end while (learn_status[3:1] != 3'd3);
+      @(cfg_cb);
+      rst_cfg <= 1'b1;
+      repeat (23) @(cfg_cb);
+      rst_cfg <= 1'b0;
+      if (phase == 1) begin
+        @(posedge clk_core);
+      end
+      rst_core <= 1'b1;
+      repeat (45) @(posedge clk_core);
+      rst_core <= 1'b0;
+      repeat (4) @(cfg_cb);
+      axi_read(LEARN_STATUS, learn_status, OKAY);
+      expect_equal("LEARN_STATUS after the pass", learn_status, 32'h0000_1030);
+      axi_read(STATUS, data, OKAY);
+      expect_equal("STATUS.PASS_FAILED", data[3], 1);
+      axi_write(STATUS, 32'h0000_000C, OKAY);
+    end
+  endtask
+
+  // LEARN_STATUS reads back to back while rst_core_n ends a pass
+  // The reset is moved over four clk_cfg cycles in clk_core steps, so that some read is latched at every
+  // edge around the end. The first read that shows the pass idle must show FAIL_CORE_RESET.
+  task automatic test_core_reset_reads();
+    logic [31:0] learn_status;
+    logic [1:0]  resp;
+    logic [31:0] data;
+    bit          reset_over;
+    bit          idle_seen;
+    begin_test("LEARN_STATUS reads while rst_core_n ends a pass");
+    idle_percent = 100;
+    for (int offset = 0; offset < 8; offset++) begin
+      start_pass(offset % 4, 24);
+      wait (pass_step == 3'd2);
+      reset_over = 1'b0;
+      idle_seen = 1'b0;
+      fork
+        begin
+          repeat (10 + offset / 2) @(cfg_cb);
+          if (offset % 2 == 1) begin
+            @(posedge clk_core);
+          end
+          rst_core <= 1'b1;
+          repeat (45) @(posedge clk_core);
+          rst_core <= 1'b0;
+          reset_over = 1'b1;
+        end
+        begin
+          while (!idle_seen) begin
+            axi_read_raw(LEARN_STATUS, learn_status, resp);
+            expect_equal("LEARN_STATUS BUSY against STEP", learn_status[0], learn_status[3:1] != 3'd0);
+            if (!learn_status[0]) begin
+              idle_seen = 1'b1;
+              expect_equal($sformatf("FAIL_CORE_RESET in the first idle read, offset %0d", offset), learn_status[12], 1);
+            end
+          end
+        end
+      join
+      axi_read(STATUS, data, OKAY);
+      expect_equal("STATUS.PASS_FAILED", data[3], 1);
+      axi_write(STATUS, 32'h0000_000C, OKAY);
+    end
+    idle_percent = 10;
+  endtask
+
   task automatic test_failures();
     logic [31:0] status_before;
     logic [31:0] learn_status;
@@ -1457,6 +1656,10 @@ module engine_tb #(
       noise_amplitude = 1500;
 
       test_cfg_reset_in_pass();
+      test_cfg_reset_reports();
+      test_cfg_reset_at_end();
+      test_core_reset_at_adoption();
+      test_core_reset_reads();
       test_failures();
     end
 

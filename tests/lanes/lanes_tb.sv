@@ -32,6 +32,7 @@ module lanes_tb;
   logic cfg_rst;
   logic cfg_run;
   logic tx_rst;
+  logic tx_rst_early;
   logic obs_rst;
   logic core_rst_tx;
   logic core_rst_obs;
@@ -122,6 +123,7 @@ module lanes_tb;
     .cfg_rst(cfg_rst),
     .cfg_run(cfg_run),
     .tx_rst(tx_rst),
+    .tx_rst_early(tx_rst_early),
     .obs_rst(obs_rst),
     .core_rst_tx(core_rst_tx),
     .core_rst_obs(core_rst_obs),
@@ -134,6 +136,7 @@ module lanes_tb;
     .clk_tx(root_tx),
     .core_rst(core_rst),
     .tx_rst(tx_rst),
+    .tx_rst_early(tx_rst_early),
     .core_rst_tx(core_rst_tx),
     .tx_rst_core(tx_rst_core),
     .scan_en(scan_en),
@@ -234,12 +237,14 @@ module lanes_tb;
       launch_reset_seen = 1'b1;
     end
 
-    // Skip edges at which a launch flop is held by tx_rst
+    // Skip edges at which a launch flop is held in reset
     // The falling flop also needs the rising edge before it out of reset,
     // because the rising flop is cleared there.
-    launch_running = launch_reset_seen && tx_rst === 1'b0 && (rising || rise_running);
     if (rising) begin
+      launch_running = launch_reset_seen && !launch_held();
       rise_running = launch_running;
+    end else begin
+      launch_running = launch_reset_seen && rise_running;
     end
   endfunction
 
@@ -448,6 +453,21 @@ module lanes_tb;
     cfg_model <= {cfg_model[1:0], rst_cfg_n};
   end
 
+  // Model the launch reset
+  // The launch flops are reset while tx_rst is high, and from the first even
+  // framing edge after the edge that first samples rst_tx_n low, so that the
+  // lanes stop after a whole sample. odd_model follows the framing as the
+  // lane reader counts it.
+  logic odd_model = 1'b0;
+
+  function automatic bit launch_held();
+    return !tx_model[1] || (!tx_model[0] && !odd_model);
+  endfunction
+
+  always @(posedge clk_tx) begin
+    odd_model <= tx_model[1] ? ~odd_model : 1'b0;
+  end
+
   always @(posedge clk_tx) begin
     if (test_mode == 1'b0 && model_cycles > 10) begin
       if (tx_rst !== ~tx_model[1] || !synchronized(core_rst_tx, core_tx_model, 1'b1)) begin
@@ -469,8 +489,9 @@ module lanes_tb;
   end
 
   // Write the lane FIFOs as the datapath does
-  // Instant k carries I = {1, lane, k[12:0]} and Q = {01, lane, k[24:13]},
-  // so no sample is zero and I and Q cannot be mistaken for each other.
+  // Instant k carries I = {1, lane, k[12:0]} and Q = {01, lane, k[24:13] ^
+  // scramble(k[12:0])}, so no sample is zero, I and Q cannot be mistaken for
+  // each other, and the low byte of Q is rarely zero.
   int  next_instant [4] = '{0, 0, 0, 0};
   bit  lane_paused [4] = '{0, 0, 0, 0};
   bit  writer_on = 1'b0;
@@ -481,13 +502,20 @@ module lanes_tb;
   int  mark_lane = -1;
   int  mark_instant = -1;
 
+  function automatic logic [11:0] scramble(logic [12:0] low_instant);
+    return 12'((int'(low_instant) * 1103 + 1447) ^ (int'(low_instant) << 5));
+  endfunction
+
   function automatic logic [31:0] lane_sample(int lane, int instant);
     logic [15:0] i_word;
     logic [15:0] q_word;
     i_word = {1'b1, 2'(lane), 13'(instant)};
-    q_word = {2'b01, 2'(lane), 12'(instant >> 13)};
+    q_word = {2'b01, 2'(lane), 12'(instant >> 13) ^ scramble(13'(instant))};
     return {i_word, q_word};
   endfunction
+
+  // Keep the last Q word written for each I word, for the converter model
+  logic [15:0] written_q [4][8192];
 
   always @(posedge clk_core) begin
     logic [3:0][4:0] room;
@@ -516,6 +544,7 @@ module lanes_tb;
     if (writer_on && !hold && !lane_paused[write_lane] && room[write_lane] > 5'(16 - fill_limit)) begin
       lane_wr_en[write_lane] = 1'b1;
       lane_wr_data = {1'b0, lane_sample(write_lane, next_instant[write_lane])};
+      written_q[write_lane][next_instant[write_lane] % 8192] = lane_wr_data[15:0];
       if (write_lane == mark_lane && next_instant[write_lane] == mark_instant) begin
         lane_wr_data[32] = 1'b1;
       end
@@ -547,15 +576,10 @@ module lanes_tb;
   realtime mark_launch_time = -1;
   int      mark_launch_edge = -1;
 
-  logic launch_reset_before = 1'b0;
-
   always @(posedge clk_tx) begin
     int   edge_number;
     logic launch_reset;
-    logic first_reset_edge;
-    launch_reset = ~tx_model[1];
-    first_reset_edge = launch_reset & ~launch_reset_before;
-    launch_reset_before = launch_reset;
+    launch_reset = launch_held();
     if (rst_tx_n) begin
       tx_edge = tx_count;
       tx_count++;
@@ -567,9 +591,7 @@ module lanes_tb;
     edge_number = tx_edge;
     #(TX_PERIOD / 4);
     if (test_mode == 1'b0) begin
-      // The first edge of a tx reset may still give a whole clock pulse
-      if (model_cycles > 40 && !(first_reset_edge && dac_clk === 4'b1111) &&
-          dac_clk !== (launch_reset ? 4'b0000 : 4'b1111)) begin
+      if (model_cycles > 40 && dac_clk !== (launch_reset ? 4'b0000 : 4'b1111)) begin
         fail($sformatf("lane clocks %b after a rising edge%s", dac_clk, launch_reset ? " in tx reset" : ""));
       end
       hi_bytes = dac_data;
@@ -635,7 +657,7 @@ module lanes_tb;
                        lane, edge_number, i_words[lane], q_words[lane]));
         broken = 1'b1;
       end
-      lane_instant = int'({q_words[lane][11:0], i_words[lane][12:0]});
+      lane_instant = int'({q_words[lane][11:0] ^ scramble(i_words[lane][12:0]), i_words[lane][12:0]});
       if (lane == 0) begin
         instant = lane_instant;
       end else if (lane_instant != instant) begin
@@ -678,6 +700,93 @@ module lanes_tb;
       mark_launch_edge = edge_number;
     end
   endtask
+
+  // Model the converter on each lane clock
+  // The converter delays its lane clock by a quarter period and takes the
+  // high byte at the rising and the low byte at the falling edge of that
+  // delayed clock. It pairs words as I and Q from the first pulse after a
+  // pause of the clock. Every pair must be a written sample or zero, the lane
+  // clock may pause only after a Q word, and the first pulse after a tx reset
+  // must follow framing edge 2.
+  localparam int MIN_CONVERTER_SAMPLES = 5000;
+
+  logic [3:0]      converter_clk = '0;
+  bit              converter_on = 1'b0;
+  logic [7:0]      converter_high [4];
+  logic [15:0]     converter_i [4];
+  int              converter_words [4] = '{default: 0};
+  realtime         converter_last [4] = '{default: -1000.0};
+  int              converter_samples [4] = '{default: 0};
+  int              converter_restarts [4] = '{default: 0};
+
+  always @(dac_clk) begin
+    logic [3:0] level;
+    level = dac_clk;
+    fork
+      begin
+        #(TX_PERIOD / 4);
+        converter_clk = level;
+      end
+    join_none
+  end
+
+  always @(posedge clk_tx) begin
+    if (test_mode == 1'b0 && rst_tx_n === 1'b0 && model_cycles > 40) begin
+      converter_on = 1'b1;
+    end
+  end
+
+  for (genvar lane = 0; lane < 4; lane++) begin : g_converter
+    always @(posedge converter_clk[lane]) begin
+      if (converter_on && test_mode == 1'b0) begin
+        if ($realtime - converter_last[lane] > 1.5 * TX_PERIOD) begin
+          if (converter_words[lane] % 2 != 0) begin
+            fail($sformatf("converter: lane %0d clock paused after I word %h without its Q word",
+                           lane, converter_i[lane]));
+          end
+          if (tx_edge != 2) begin
+            fail($sformatf("converter: lane %0d clock resumed after framing edge %0d, not edge 2", lane, tx_edge));
+          end
+          converter_words[lane] = 0;
+          converter_restarts[lane]++;
+        end
+        converter_last[lane] = $realtime;
+        converter_high[lane] = dac_data[lane];
+      end
+    end
+
+    always @(negedge converter_clk[lane]) begin
+      logic [15:0] word;
+      if (converter_on && test_mode == 1'b0) begin
+        word = {converter_high[lane], dac_data[lane]};
+        if (converter_words[lane] % 2 == 0) begin
+          converter_i[lane] = word;
+        end else if (converter_i[lane] != 16'h0000 || word != 16'h0000) begin
+          if (converter_i[lane][15:13] != {1'b1, 2'(lane)} || word !== written_q[lane][converter_i[lane][12:0]]) begin
+            fail($sformatf("converter: lane %0d took I %h with Q %h, which is not a sample sent to the lane",
+                           lane, converter_i[lane], word));
+          end else begin
+            converter_samples[lane]++;
+          end
+        end
+        converter_words[lane]++;
+      end
+    end
+  end
+
+  // Report how often the converter check ran
+  function automatic void report_converter();
+    if (test_name == "scan") begin
+      return;
+    end
+    for (int lane = 0; lane < 4; lane++) begin
+      note($sformatf("converter: lane %0d took %0d samples over %0d clock starts", lane, converter_samples[lane],
+                     converter_restarts[lane]));
+      if (converter_samples[lane] < MIN_CONVERTER_SAMPLES) begin
+        fail($sformatf("converter model took only %0d samples on lane %0d", converter_samples[lane], lane));
+      end
+    end
+  endfunction
 
   // Record the launch event
   realtime event_time = -1;
@@ -797,6 +906,19 @@ module lanes_tb;
   task automatic pulse_tx_reset();
     @(posedge clk_tx);
     #(TX_PERIOD / 8);
+    lane_reset_started();
+    rst_tx_n = 1'b0;
+    tx_cycles(20);
+    rst_tx_n = 1'b1;
+    released_at = $realtime;
+  endtask
+
+  // Reset clk_tx so that edge a, the first to sample rst_tx_n low, is even or odd
+  task automatic pulse_tx_reset_at(int parity);
+    do begin
+      @(posedge clk_tx);
+      #(TX_PERIOD / 8);
+    end while (tx_edge < 0 || (tx_edge + 1) % 2 != parity);
     lane_reset_started();
     rst_tx_n = 1'b0;
     tx_cycles(20);
@@ -1076,6 +1198,18 @@ module lanes_tb;
 
       fill_limit = 16;
 
+      // A tx reset first sampled at an even and at an odd framing edge
+      for (int parity = 0; parity < 2; parity++) begin
+        #($urandom_range(100, 900) * 1ns);
+        if (parity == 1) begin
+          note("reset: rst_tx_n first sampled at an odd edge");
+        end else begin
+          note("reset: rst_tx_n first sampled at an even edge");
+        end
+        pulse_tx_reset_at(parity);
+        wait_restart("rst_tx_n");
+      end
+
       // Core and tx resets together
       note("reset: rst_core_n and rst_tx_n together");
       fork
@@ -1170,6 +1304,7 @@ module lanes_tb;
 
     note($sformatf("checked %0d lane sample slots", slots_seen));
     report_launches();
+    report_converter();
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
