@@ -17,9 +17,10 @@ proc split_slow_clock_leaves {limit} {
     if {[string match {fakeram*} [get_property [get_cells -of_objects $pin] ref_name]]} {
       continue
     }
+    # Key by the database's own name, which keeps the escapes of a name such as g_entry\[0\]
     set slew [get_property $pin slew_max_rise]
     if {[string is double -strict $slew] && $slew > $limit} {
-      dict set slow [get_full_name [get_nets -of_objects $pin]] $slew
+      dict set slow [[sta::sta_to_db_net [get_nets -of_objects $pin]] getName] $slew
     }
   }
   set count 0
