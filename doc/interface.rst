@@ -249,10 +249,15 @@ FIFO is empty at a sample slot, all four lanes send zero for that slot and the
 underflow count rises by one. While the clk_tx or clk_core domain is in reset,
 and until the lanes restart, every lane sends zero.
 
-If rst_tx_n is first sampled 0 at edge a, the launch flops are reset at edge
-a+2. dacN_clk gives at most one more whole pulse and then stays low until the
-first rising edge after the reset ends. The data pins can show one nonzero byte
-in the half cycle after edge a+2 and are zero from the next falling edge.
+If rst_tx_n is first sampled 0 at edge a, the launch flops are reset at the
+first even edge after a, which is a+2 for an even a and a+1 for an odd a. The
+last sample sent is therefore whole: its I word leaves after edge a (even a) or
+a-1 (odd a) and its Q word after the next edge. dacN_clk gives no pulse after
+the reset edge, and its first pulse after the reset follows edge 2 of the new
+framing. The data pins can show one nonzero byte in the half cycle after the
+reset edge and are zero from the next falling edge. The sample slot after the
+last whole sample never reaches the pins, and whether it counts as an underflow
+when its FIFOs are empty is free.
 
 Observation lane
 ----------------
@@ -276,7 +281,7 @@ The table gives the effect of each reset asserted alone.
      - Effect
    * - rst_core_n
      - 40 ns
-     - datapath flushed; cfr_ready 0; an instant cut by the reset does not set STATUS.INSTANT_ERROR, although beats of it that the source offers after the reset do (an index other than 0 while no instant is open), and whether a break in the last three clk_core cycles before the domain enters reset sets it is free; lane and observation FIFOs cleared; lanes send zero until they restart together; a learning pass ends as failed without a swap; TABLE_VALID and ACTIVE_HALF return to 0, so every antenna runs at unity gain until its tables are swapped in again (the table memories keep their contents); table and capture windows answer SLVERR, including an access outstanding when the reset asserts
+     - datapath flushed; cfr_ready 0; an instant cut by the reset does not set STATUS.INSTANT_ERROR, although beats of it that the source offers after the reset do (an index other than 0 while no instant is open), and whether a break in the last three clk_core cycles before the domain enters reset sets it is free; lane and observation FIFOs cleared; lanes send zero until they restart together; a learning pass ends as failed without a swap; TABLE_VALID and ACTIVE_HALF return to 0, so every antenna runs at unity gain until its tables are swapped in again (the table memories keep their contents); table and capture windows answer SLVERR, including an access outstanding when the reset asserts, except a table window write whose entry was already written, which answers OKAY (see "Errors")
    * - rst_cfg_n
      - 40 ns
      - AXI ready and valid outputs 0; registers return to their reset values, except TABLE_STATUS, which belongs to the clk_core domain and keeps its value; a write in progress takes effect or not as given below
@@ -309,8 +314,18 @@ out in the clk_core domain whether or not its B response is given:
 
 * a table window write lands in the shadow half within the window's access time,
 * TABLE_CONTROL.SWAP swaps the antennas that it would swap without the reset,
-* LEARN_CONTROL.START or ABORT starts or ends a pass as it would without the
-  reset.
+* LEARN_CONTROL.ABORT ends the pass with FAIL_ABORT, as it would without the
+  reset,
+* LEARN_CONTROL.START starts a pass, which then ends at once as failed with
+  FAIL_CFG_RESET (see "Learning pass").
+
+The end of a learning pass is shown in STATUS and LEARN_STATUS at the first
+clk_cfg edge after the clk_core edge at which the pass ends. An end shown by
+edge r-1 is cleared with STATUS and is not shown again, although a read whose
+RVALID rises at edge r still returns it. Any later end, including one while the
+registers are in reset, is shown once the registers are out of reset, unless the
+clk_core domain also enters reset before they are out of it. Then both domains
+are in reset together, and the end is lost.
 
 A write to any other register is overwritten by its reset value in either case,
 and a read changes nothing. Note that a write whose handshakes complete at edge
@@ -382,7 +397,7 @@ ignore writes.
      - LEARN_STATUS
      - RO
      - 0x00000000
-     - [0] BUSY, [3:1] STEP, [5:4] ANTENNA of the last pass, [7:6] OFFSET chosen (two's complement), [8] FAIL_UNDERFLOW, [9] FAIL_KILLED (a discarded beat of the antenna), [10] FAIL_TX_RESET, [11] FAIL_OBS_RESET, [12] FAIL_CORE_RESET, [13] FAIL_ABORT
+     - [0] BUSY, [3:1] STEP, [5:4] ANTENNA of the pass that runs or last ended, [7:6] OFFSET chosen (two's complement), [8] FAIL_UNDERFLOW, [9] FAIL_KILLED (a discarded beat of the antenna), [10] FAIL_TX_RESET, [11] FAIL_OBS_RESET, [12] FAIL_CORE_RESET, [13] FAIL_ABORT, [14] FAIL_CFG_RESET
    * - 0x001C
      - OBS_DELAY
      - RW
@@ -414,7 +429,12 @@ antenna 3) read 0 and ignore writes. Every other address below 0x1000 answers
 DECERR.
 
 LEARN_STATUS.STEP is 0 when idle, then 1 (fill), 2 (capture), 3 (align),
-4 (update) and 5 (swap). A pass started while BUSY is 1 is ignored.
+4 (update) and 5 (swap), and BUSY is 1 exactly when STEP is 1 to 5. While a
+pass runs, OFFSET and the cause bits read 0. The first read that shows BUSY 0
+after a pass shows that pass's ANTENNA, OFFSET and cause bits, FAIL_CORE_RESET
+included when rst_core_n ended it. When causes meet at one clk_core edge, ABORT
+is taken before a failure of the captures, and that before FAIL_CFG_RESET. A
+pass started while BUSY is 1 is ignored.
 
 Register timing
 ---------------
@@ -498,9 +518,12 @@ Errors
    * - any access to an unmapped address
      - DECERR
      - none
-   * - table or capture window access while clk_core is in reset, including one outstanding when the reset asserts
+   * - table or capture window access while clk_core is in reset, including one outstanding when the reset asserts, except the write in the next row
      - SLVERR
      - none; read data 0
+   * - table window write outstanding when rst_core_n asserts, whose entry was already written
+     - OKAY
+     - the entry holds the new value in the half that was the shadow half when it was written. rst_core_n returns ACTIVE_HALF to 0, so for an antenna whose ACTIVE_HALF was 1 you read the new entry through the window only after that antenna's next SWAP
    * - table window access to the antenna of a learning pass, from step 1 to step 5
      - SLVERR
      - none; read data 0
@@ -535,7 +558,7 @@ Requests that meet
    * - capture and capture window read
      - the read answers SLVERR while the pass is busy (see Errors)
    * - reset during an AXI transfer
-     - for rst_cfg_n, see section "Resets"; rst_core_n answers SLVERR to a window access in progress
+     - for rst_cfg_n, see section "Resets"; rst_core_n answers a window access in progress as given in "Errors"
    * - START while BUSY
      - ignored
    * - START and ABORT in one write
@@ -547,7 +570,7 @@ Requests that meet
    * - access that needs the engine, with its handshakes in the last cycles of rst_core_n
      - the block takes the access up at the second clk_cfg edge after its last handshake (or after the response of the access served before it) and judges it by the clk_core domain at that edge. If the domain is still in reset, the access meets rst_core_n as given above and in "Errors", and otherwise it is served as usual. The domain is in reset from the second clk_core edge that samples rst_core_n low to the second edge that samples it high.
    * - rst_cfg_n during a learning pass
-     - the pass goes on in clk_core, and BUSY, STEP and its end are reported again once the registers are out of reset
+     - a pass that is in step 1 or 2 at clk_cfg edge r+2 or later, while the registers are in reset, ends as failed with FAIL_CFG_RESET and swaps nothing, after any START or ABORT that takes effect by the rule of "Resets". From step 3 on the pass goes on in clk_core. BUSY, STEP and ANTENNA are shown again once the registers are out of reset, and the end once, as "Resets" gives
    * - window access to an antenna whose beats arrive in every cycle (possible only with broken instants)
      - the access waits for a free cycle of that memory for as long as this lasts
    * - window access that is still waiting for its memory when rst_cfg_n asserts, and a later access that needs the engine
@@ -556,8 +579,11 @@ Requests that meet
 Learning pass
 -------------
 
-Write LEARN_CONTROL with START set and the antenna in ANTENNA. The pass runs
-these steps:
+Write LEARN_CONTROL with START set and the antenna in ANTENNA. The pass takes
+ANTENNA and MU_SHIFT from that write, and LOOP_GAIN and OBS_DELAY from the
+registers when the START reaches the clk_core domain, before its BVALID rises.
+Later writes to LEARN_CONTROL, LOOP_GAIN or OBS_DELAY do not change a running
+pass. The pass runs these steps:
 
 1. Fill: the shadow halves of the antenna's two tables are copied from the
    active halves, or set to unity (G0 = 0x40000000, G1 = 0) when TABLE_VALID of
@@ -582,8 +608,10 @@ The pass sets STATUS.PASS_DONE when it ends with a swap. It ends as failed, sets
 STATUS.PASS_FAILED and the cause in LEARN_STATUS, and swaps nothing, when one of
 these happens: a discarded beat of the antenna between marking and the end of
 the reference capture, rst_tx_n or rst_obs_n between marking and the end of both
-captures, or a lane underflow between the launch of the marked sample and the end
-of both captures. rst_core_n and ABORT end a pass at any step. The CFR stream
+captures, a lane underflow between the launch of the marked sample and the end
+of both captures, or rst_cfg_n during step 1 or 2 (FAIL_CFG_RESET), because the
+reset returns CONFIG.BYPASS and the taps to their reset values while the captures
+run. rst_core_n and ABORT end a pass at any step. The CFR stream
 must therefore run at its sample rate from START until the captures end.
 
 Do not write CONFIG or a tap from START until the captures end (STEP 3 or

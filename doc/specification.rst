@@ -294,11 +294,11 @@ A reset of one domain alone has these effects:
    * - Reset
      - Effect
    * - rst_core_n
-     - The datapath is flushed, cfr_ready is low, the lane and observation FIFOs are cleared, and the lanes send zero until they restart together. A learning pass ends as failed without a swap. Table and capture window accesses answer SLVERR, including one outstanding when the reset asserts.
+     - The datapath is flushed, cfr_ready is low, the lane and observation FIFOs are cleared, and the lanes send zero until they restart together. A learning pass ends as failed without a swap. Table and capture window accesses answer SLVERR, including one outstanding when the reset asserts, except a table write whose memory cycle was already done, which answers OKAY.
    * - rst_cfg_n
-     - The AXI ready and valid outputs are low and the registers return to their reset values (bypass, taps zero), except TABLE_STATUS, which belongs to the clk_core domain and keeps its value. A write in progress takes effect only if its AW and W handshakes completed before the first clk_cfg edge that samples the reset low ("Dianthus-DPD interface", section "Resets"). You assert it only together with the interconnect's reset.
+     - The AXI ready and valid outputs are low and the registers return to their reset values (bypass, taps zero), except TABLE_STATUS, which belongs to the clk_core domain and keeps its value. A write in progress takes effect only if its AW and W handshakes completed before the first clk_cfg edge that samples the reset low ("Dianthus-DPD interface", section "Resets"). A learning pass in its fill or capture ends as failed, because the reset values of BYPASS and the taps would reach the samples it captures, and a pass past its captures goes on. The engine holds the end of a pass until the registers take it, so an end during the reset is reported after it. You assert it only together with the interconnect's reset.
    * - rst_tx_n
-     - The lanes send zero, the lane FIFOs are cleared and samples in flight are dropped at the FIFO write. cfr_ready stays low until the clk_tx side is out of reset and the datapath is empty. A pass between marking and the end of both captures fails.
+     - The lanes stop after a whole sample and then send zero, the lane FIFOs are cleared and samples in flight are dropped at the FIFO write. cfr_ready stays low until the clk_tx side is out of reset and the datapath is empty. A pass between marking and the end of both captures fails.
    * - rst_obs_n
      - The observation FIFO is cleared. A pass between marking and the end of both captures fails.
 
