@@ -170,9 +170,9 @@ Release 1.1 change
 
 The fault that release 1.1 mends was found by reading release 1.0's RTL (W1). The
 proposed fix was then reviewed before the RTL patch by a reviewer who had only the
-requirements, the interface and the proposed change (W2 to W6). The patch in eco/
-takes the fixes of W2, W3 and W6, and the interface gives the outcome in section
-"Resets".
+requirements, the interface and the proposed change (W2 to W6). The change,
+first a patch in eco/ and now part of rtl/, takes the fixes of W2, W3 and W6,
+and the interface gives the outcome in section "Resets".
 
 .. list-table::
    :header-rows: 1
@@ -213,6 +213,95 @@ takes the fixes of W2, W3 and W6, and the interface gives the outcome in section
      - medium
      - Section "Resets" of the interface, and a row each in "Errors" and "Requests that meet".
      - The reference model's rule (serve_after_cfg_reset) and its test.
+
+Release 1.2 changes
+-------------------
+
+Six faults of release 1.1 were found at the ports with legal input (X1 to X6).
+The proposed mends were reviewed before the RTL was changed by a reviewer who had
+only the requirements, the interface, the faults and the proposal (X7 to X14).
+Every fix below is in rtl/ and stated in the interface. The port bench is
+``tests/ports``, and each of its tests fails on release 1.1's RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - X1
+     - rst_tx_n first sampled low at an even edge a: the falling launch flop took the tx reset half a cycle before the rising one, so the low byte of the Q word after a+1 lost every bit whose rising flop held 0 (0xF0AC arrived as 0xF028).
+     - high
+     - The falling flops clear one clk_tx edge after the rising ones, from a copy of the launch reset on clk_tx itself (X7 gives the edge).
+     - Port bench lane_reset; lanes unit bench, converter model.
+   * - X2
+     - rst_core_n 6 to 8 clk_core cycles after a table window write's handshakes: the engine had written the SRAM, the register block answered SLVERR, and the entry held the new value.
+     - high
+     - The engine sets win_landed where the table pair loads its write flops, a flop that the core reset never clears, and the register block answers OKAY for a cut write exactly when it is set (X8).
+     - Port bench window_core_reset (26 reset points); engine unit bench.
+   * - X3
+     - rst_cfg_n during a pass on antenna 1, 2 or 3: LEARN_STATUS.ANTENNA read 0 after the pass, because the register block took up the running pass without its antenna.
+     - medium
+     - ANTENNA comes from the engine when a pass is taken up or its end is taken.
+     - Port bench pass_antenna.
+   * - X4
+     - An ABORT accepted before rst_cfg_n, or the natural end of a pass under rst_cfg_n: the end fell while the registers were in reset and was never reported, so software waiting for PASS_DONE or PASS_FAILED waited for ever.
+     - high
+     - The engine holds the end of each pass until the register block takes it (X9).
+     - Port bench pass_end_report and report_boundary.
+   * - X5
+     - rst_core_n during a pass: LEARN_STATUS read BUSY 1 with STEP 0, because BUSY came from a clk_cfg flop and STEP from the engine.
+     - medium
+     - BUSY is read from STEP, and the first idle read carries FAIL_CORE_RESET (X10).
+     - Port bench busy_step; engine unit bench.
+   * - X6
+     - rst_cfg_n in step 1 or 2: the capture started where the reset value of OBS_DELAY put it, and BYPASS and the taps returned to their reset values while the captures ran, yet the pass swapped with PASS_DONE. The next pass measured the error energy of untrained tables.
+     - high
+     - A pass latches OBS_DELAY at START with LOOP_GAIN and MU_SHIFT, and ends as failed with the new FAIL_CFG_RESET when the registers are in reset during its fill or capture (X11, X12).
+     - Port bench pass_settings and pass_cfg_reset; engine unit bench.
+   * - X7
+     - The first proposal kept the launch reset at a+2 for every a. With an odd a the word after a+1 is an I word, and the lane clock then gave a pulse for the stray byte, so the converter took a sample whose Q word was the stray byte and 0x00. Resetting at a+3 instead, to send one more whole sample, breaks the locked testbench's rule that the pins are zero from the falling edge after a+2.
+     - high
+     - The launch flops reset at the first even edge after a (a+1 or a+2), from a flop that samples rst_tx_n one clock ahead of its synchronizer, so the last sample sent is whole and no pulse follows.
+     - Port bench lane_reset (odd and even a, converter view); lanes unit bench.
+   * - X8
+     - The landed flag as proposed was cleared when the engine took a new request. A write whose request met rst_core_n before the engine took it found the flag of the previous write and answered OKAY without landing. Set at the SRAM edge instead, it missed a write that landed at the edge where the register block decided.
+     - high
+     - The flag is set on the table pair's own load condition and cleared whenever the engine sees a new request, in reset too. The interface states the half in which such a write lands, since rst_core_n returns ACTIVE_HALF to 0.
+     - Port bench window_core_reset; the Errors table of the interface.
+   * - X9
+     - A report taken at clk_cfg edge r or r+1 and acknowledged at once was cleared with STATUS by the reset before any read could return it.
+     - high
+     - The acknowledge rises two clk_cfg edges after the take, from flops that rst_cfg_n clears, so a take at r or r+1 is taken again after the reset. A take at r-1 is returned by the read latched at r.
+     - Port bench report_boundary (ends from r-4 to r+3); engine unit bench.
+   * - X10
+     - With BUSY and STEP from the engine but the other fields recorded one clk_cfg edge later, one read showed idle with the previous pass's OFFSET and causes, also when rst_core_n ended the pass.
+     - high
+     - The fields are forwarded from the engine in the cycle a report is taken, and FAIL_CORE_RESET in the first read that shows STEP 0.
+     - Port bench busy_step; engine unit bench.
+   * - X11
+     - An ABORT accepted at edge r-1 reaches the engine at the same time as the reset's failure, so the cause depended on one edge.
+     - medium
+     - The engine acts on the clk_cfg reset one clk_core cycle late, so a command accepted before r is served first, and ABORT takes precedence.
+     - Port bench pass_end_report (ABORT 1 to 3 edges before r).
+   * - X12
+     - A START accepted at edge r-1 starts its pass after the registers entered reset, so a failure on the reset's rising edge would have let it capture with the reset's BYPASS and taps and swap.
+     - high
+     - The failure is level-sensitive: a pass in step 1 or 2 at any clk_core edge while the registers are in reset fails, so that pass ends at once with FAIL_CFG_RESET. The interface says so in section "Resets".
+     - Not tested: no bench drives a START accepted at edge r-1.
+   * - X13
+     - rst_core_n reaching the register block at the edge where it would take up a pass that outlived rst_cfg_n: the pass was neither taken up nor reported.
+     - medium
+     - Two flops without reset follow the engine's busy flag and antenna through the register reset, and that edge reports FAIL_CORE_RESET with the antenna.
+     - Engine unit bench (both phases).
+   * - X14
+     - With rst_core_n and rst_cfg_n in effect together, an end not yet reported is lost.
+     - low
+     - None: both domains are in reset, STATUS and LEARN_STATUS keep their reset values, and the interface says so.
+     - Port bench pass_end_report (both resets together).
 
 Note also that the kit's SRAM simulation models OR their writes into the array
 and drive unknown data while ce_in is low. The SRAM wrappers therefore use the
