@@ -65,7 +65,6 @@ out, fails.
      - at least 90% of each
      - the RTL in ``design.json``
 
-     - left CI
 The databases are the flow's stage results in
 ``build/flow/results/asap7/dpd/base``. You can point a check at another stage
 with its make variable, for example::
@@ -78,8 +77,7 @@ are listed in ``scripts/checks/README.rst``, ``tests/fourstate/README.rst``,
 ``tests/scan/README.rst``, ``tests/handoff/README.rst`` and
 ``scripts/coverage/README.rst``. ``make signoff``
 builds the block from the sources to GDS and the hand-off views, runs sign-off
-and then every check above, with the latency bench of the datapath. It then
-does the same for release 1.1 (section "Checks of release 1.1").
+and then every check above, with the latency bench of the datapath.
 
 Four-state simulation
 ---------------------
@@ -272,69 +270,6 @@ flow's own (clk_cfg +32.0 ps off clk_core on run r09's tree stage, where the
 flow's estimate gave +10.4 ps). Its routed figures come from extracted
 parasitics and are not affected.
 
-Checks of release 1.1
----------------------
-
-Release 1.1 is a functional ECO on release 1.0's routed block, with its own
-results in ``build/flow/results/asap7/dpd/eco1``. Every check above but
-coverage has a target for it, named ``eco1-`` and the check's target (``make
-eco1-check-clocks``, ``make eco1-scan-sim`` and so on), and sign-off's coverage
-group judges the patched RTL. Each target runs the same
-script with the variables of the table, so it reads the ECO's layout, the
-parasitics and power of the ECO's own sign-off, the hand-off in
-``build/handoff-eco1`` and the patched sources of ``make eco1-sources``. It
-writes into folders of its own, so release 1.0's outputs stay as they are.
-``make eco1-latency`` runs the datapath's latency bench on the patched RTL,
-in ``build/checks-eco1/datapath``.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Variable
-     - Release 1.0 (default)
-     - Release 1.1
-   * - ``CHECKS_RESULTS``
-     - ``build/flow/results/asap7/dpd/base``
-     - ``build/flow/results/asap7/dpd/eco1``
-   * - ``CHECKS_SPEF``
-     - ``build/signoff/dpd/parasitics``
-     - ``build/signoff/dpd_eco1/parasitics``
-   * - ``CHECKS_WORK``
-     - ``build/checks``
-     - ``build/checks-eco1``
-   * - ``SCAN_WORK``
-     - ``build/scan``
-     - ``build/checks-eco1/scan``
-   * - ``LANES_HANDOFF``, ``HANDOFF_CHECK_DIR``
-     - ``build/handoff``
-     - ``build/handoff-eco1``
-   * - ``HANDOFF_CHECK_PORTS``
-     - ``build/flow/handoff``
-     - ``build/flow/handoff-eco1``
-   * - ``SIGNOFF_REPORT``
-     - ``build/signoff/dpd/report.json``
-     - ``build/signoff/dpd_eco1/report.json``
-   * - ``HOLD_POWER``
-     - ``build/signoff/dpd/power/instances.tsv``
-     - ``build/signoff/dpd_eco1/power/instances.tsv``
-   * - ``FOURSTATE_DESIGN``
-     - ``design.json``
-     - ``build/eco1/src/design.json``
-   * - ``PLACED_ODB``
-     - ``3_3_place_gp.odb``
-     - ``6_final.odb`` of the ECO
-   * - ``UTILIZATION_ODB``
-     - ``2_floorplan.odb``
-     - ``2_floorplan.odb`` of release 1.0
-
-The ECO has no floorplan stage of its own, so eco1-check-utilization and
-eco1-check-floorplan read release 1.0's floorplan. Sign-off's frozen check
-holds the ECO's outline, pins and placed cells to release 1.0's layout.
-``make signoff`` runs every one of these targets after release 1.0's checks,
-as steps named eco1-clocks, eco1-lanes and so on. When the ECO can't be built,
-the steps on its layout do not run, the script lists them as not run and
-fails on the build step.
-
 check-handoff-sdc finds the sign-off figures of the layout that it is given
 under that layout's own path in ``report.json``. On run r25's hand-off and
 sign-off report it passed as before, and with the same ``6_final.odb`` under
@@ -478,8 +413,6 @@ of them changes what a check judges.
        one thread each, after the Verilator runs.
      - datapath bench 175 s to 103 s
    * - units
-     - 156
-     - 176
      - The engine bench is compiled without C++ optimization. Its test
        sequence is one function of some 50,000 lines, the same for all three
        tap counts, which g++ took 31 s to optimize each time.
@@ -489,8 +422,6 @@ of them changes what a check judges.
        freeze on.
      - about 15 s more
    * - flow
-     - 144
-     - 131
      - A copy of ``2_floorplan.odb`` stands in for the stock stages 3_1 and
        3_2. Every pin is fixed in the floorplan, so they only loaded the
        database and wrote it back unchanged. ``3_3_place_gp.odb`` is the
@@ -501,8 +432,6 @@ of them changes what a check judges.
        each.
      - 34 s to 14 s
    * - floorplan-check
-     - 405
-     - 447
      - The scan domain check finds the driver of each clock net once. Before
        the clock tree a clk_core net reaches thousands of pins, and it was
        searched again for every flop.
