@@ -16,6 +16,7 @@ INDEX_MAX = 127
 
 REG_CONFIG = 0x0004
 REG_LEARN_CONTROL = 0x0014
+REG_OBS_DELAY = 0x001C
 REG_LOOP_GAIN = 0x0020
 REG_TABLE_CONTROL = 0x0024
 REG_XTALK_TAP = 0x0100
@@ -26,6 +27,10 @@ CAPTURE_WINDOW_END = 0x3000
 
 OKAY = 0
 SLVERR = 2
+
+LEARN_CONTROL_RESET = 0x00001800
+STATUS_PASS_DONE = 1 << 2
+STATUS_PASS_FAILED = 1 << 3
 
 
 # Integer helpers
@@ -122,6 +127,9 @@ class Config:
     halves: list = field(default_factory=list)
     active_half: list = field(default_factory=lambda: [0] * ANTENNAS)
     table_valid: list = field(default_factory=lambda: [False] * ANTENNAS)
+    obs_delay: int = 0
+    learn_control: int = LEARN_CONTROL_RESET
+    learning: object = None
 
     def __post_init__(self):
         if not 1 <= self.xtalk_taps <= 3:
@@ -156,6 +164,11 @@ class Config:
             self.bypass = bool(data & 1)
         elif address == REG_LOOP_GAIN:
             self.loop_gain = unpack(data)
+        elif address == REG_OBS_DELAY:
+            self.obs_delay = data & 0xFFFF
+        elif address == REG_LEARN_CONTROL:
+            self.learn_control = data & 0x3F03
+            self.command_pass(data)
         elif address == REG_TABLE_CONTROL:
             for antenna in range(ANTENNAS):
                 if data >> antenna & 1:
@@ -171,11 +184,49 @@ class Config:
         else:
             raise ValueError(f"the model does not handle a write to 0x{address:04X}")
 
+    def pass_busy(self):
+        return self.learning is not None and self.learning.busy
+
+    def command_pass(self, data):
+        # Take START when no pass is busy and ABORT when one is
+        if self.pass_busy():
+            if data >> 30 & 1:
+                self.learning.end("abort")
+        elif data >> 31 & 1:
+            self.learning = LearningPass(data & 3, data >> 8 & 0x3F, self.loop_gain, self.obs_delay)
+
+    def advance_pass(self):
+        """Move the busy pass to its next step, and swap its antenna's tables when step 5 ends."""
+        self.learning.advance()
+        if self.learning.swapped:
+            self.swap(self.learning.antenna)
+
     def reset_registers(self):
-        """Apply rst_cfg_n alone: the tables, TABLE_VALID and the active halves belong to clk_core."""
+        """Apply rst_cfg_n alone: the tables, TABLE_VALID, the active halves and the pass belong to clk_core."""
         self.bypass = True
         self.loop_gain = (UNITY, 0)
+        self.obs_delay = 0
+        self.learn_control = LEARN_CONTROL_RESET
         self.clear_taps()
+        if self.learning is not None:
+            self.learning.cfg_reset()
+
+    def reset_core(self):
+        """Apply rst_core_n alone: the table memories keep their contents."""
+        self.table_valid = [False] * ANTENNAS
+        self.active_half = [0] * ANTENNAS
+        if self.learning is not None:
+            self.learning.end("core_reset")
+
+    def access_cut_by_core_reset(self, access, entry_written=False):
+        """Apply a window access that rst_core_n cuts off, then the reset, and return its response and read data."""
+        offset = (access.address & 0xFFFC) - TABLE_WINDOW
+        antenna = offset // 0x400 if offset < TABLE_WINDOW_END - TABLE_WINDOW else 0
+        response, half = core_reset_response(access, entry_written, self.active_half[antenna])
+        if half is not None:
+            self.halves[antenna][half][offset // 0x200 % 2][offset // 4 % 0x80] = unpack(access.data)
+        self.reset_core()
+        return response, None if access.write else 0
 
     def write_cut_by_reset(self, address, data, handshake_edge, reset_edge, read_valid_edge=None):
         """Apply a write in progress at rst_cfg_n, then the reset, and return whether the write landed."""
@@ -200,9 +251,7 @@ class Config:
             if any(access is other for other in refused):
                 answers[id(access)] = (SLVERR, None if access.write else 0)
             elif access.write:
-                # Learning passes are modelled apart, so a served LEARN_CONTROL write changes no state here
-                if access.address & 0xFFFC != REG_LEARN_CONTROL:
-                    self.write(access.address, access.data)
+                self.write(access.address, access.data)
                 answers[id(access)] = (OKAY, None)
             elif TABLE_WINDOW <= access.address < TABLE_WINDOW_END:
                 answers[id(access)] = (OKAY, self.window_word(access.address))
@@ -284,6 +333,221 @@ def serve_after_cfg_reset(waiting, reset_edge, end_edge, later, core_reset_edge=
     refused = [access for access in later
                if needs_engine(access, pass_busy) and access.handshake_edge < end_edge]
     return lands, refused
+
+
+# Window accesses cut by rst_core_n
+
+def core_reset_response(access, entry_written=False, active_half=0):
+    """Return the response of a window access that rst_core_n cuts off, and the half in which it lands.
+
+    entry_written tells whether a table window write's entry was written before the clk_core domain
+    entered reset, and active_half is the ACTIVE_HALF of its antenna when it was written. Exactly
+    such a write answers OKAY, and it lands in the half that was then the shadow half. rst_core_n
+    returns ACTIVE_HALF to 0 afterwards, so with active_half 1 the new entry is in the half that
+    becomes active. Every other table window access and every capture window read answers SLVERR,
+    with read data 0 for a read, and lands nowhere (None).
+    """
+    address = access.address & 0xFFFC
+    if not needs_engine(access) or not TABLE_WINDOW <= address < CAPTURE_WINDOW_END:
+        raise ValueError(f"0x{address:04X} is not a window access that the engine serves")
+    if access.write and address < TABLE_WINDOW_END and entry_written:
+        return OKAY, 1 - active_half
+    return SLVERR, None
+
+
+# Learning pass control
+
+LAST_STEP = 5
+
+# Causes in LEARN_STATUS order from bit 8
+LEARN_FAILURES = ("underflow", "killed", "tx_reset", "obs_reset", "core_reset", "abort", "cfg_reset")
+CAPTURE_FAILURES = ("underflow", "killed", "tx_reset", "obs_reset")
+
+# Steps in which rst_cfg_n fails a pass
+CFG_RESET_STEPS = (1, 2)
+
+
+def meeting_causes(causes):
+    """Return the cause bits that a pass shows when the causes end it at one clk_core edge.
+
+    rst_core_n clears the engine, so it comes first. ABORT comes before a failure of the captures,
+    and that before FAIL_CFG_RESET. Failures of the captures that meet are all shown.
+    """
+    for group in (("core_reset",), ("abort",), CAPTURE_FAILURES, ("cfg_reset",)):
+        met = tuple(cause for cause in LEARN_FAILURES if cause in group and cause in causes)
+        if met:
+            return met
+    raise ValueError(f"no cause of a failed pass in {causes}")
+
+
+@dataclass(frozen=True)
+class LearnStatus:
+    step: int = 0
+    antenna: int = 0
+    offset: int = 0
+    failures: tuple = ()
+
+    @property
+    def busy(self):
+        return self.step != 0
+
+    @property
+    def word(self):
+        """Return the LEARN_STATUS read value, with BUSY taken from STEP."""
+        if not 0 <= self.step <= LAST_STEP:
+            raise ValueError(f"no pass step {self.step}")
+        if self.busy and (self.offset or self.failures):
+            raise ValueError("OFFSET and the cause bits read 0 while a pass runs")
+        word = int(self.busy) | self.step << 1 | (self.antenna & 3) << 4 | (self.offset & 3) << 6
+        for cause in self.failures:
+            word |= 1 << (8 + LEARN_FAILURES.index(cause))
+        return word
+
+    @classmethod
+    def from_word(cls, word):
+        """Decode a LEARN_STATUS read, and stop on a word that no state of the block gives."""
+        step = word >> 1 & 7
+        shown_while_busy = step != 0 and word >> 6
+        if (word & 1) != (step != 0) or step > LAST_STEP or word >> (8 + len(LEARN_FAILURES)) or shown_while_busy:
+            raise ValueError(f"LEARN_STATUS 0x{word:08X} is not a state of the block")
+        failures = tuple(cause for bit, cause in enumerate(LEARN_FAILURES) if word >> (8 + bit) & 1)
+        return cls(step, word >> 4 & 3, signed(word >> 6, 2), failures)
+
+
+@dataclass
+class LearningPass:
+    """A pass as the registers see it, with the settings that it took at START."""
+    antenna: int
+    mu_shift: int
+    loop_gain: tuple
+    obs_delay: int
+    step: int = 1
+    offset: int = 0
+    failures: tuple = ()
+    swapped: bool = False
+
+    @property
+    def busy(self):
+        return self.step != 0
+
+    def advance(self):
+        if not self.busy:
+            raise ValueError("the pass has already ended")
+        if self.step == LAST_STEP:
+            self.step = 0
+            self.swapped = True
+        else:
+            self.step += 1
+
+    def end(self, *causes):
+        """End a busy pass as failed, without a swap, on the causes that meet at one clk_core edge."""
+        if self.busy:
+            self.step = 0
+            self.failures = meeting_causes(causes)
+
+    def cfg_reset(self):
+        """Apply the registers' reset to the pass in the step that it holds at clk_cfg edge r+2."""
+        # The reset returns CONFIG.BYPASS and the taps to their reset values while the captures run,
+        # so a pass before the end of its captures fails rather than learn from a changed datapath.
+        if self.step in CFG_RESET_STEPS:
+            self.end("cfg_reset")
+
+    def status(self):
+        if self.busy:
+            return LearnStatus(self.step, self.antenna)
+        return LearnStatus(0, self.antenna, self.offset, self.failures)
+
+    def report(self):
+        """Return the STATUS bits and the LEARN_STATUS word that report the end, or None while busy."""
+        if self.busy:
+            return None
+        return (STATUS_PASS_DONE if self.swapped else STATUS_PASS_FAILED), self.status().word
+
+
+def first_idle_read(words):
+    """Return the first LEARN_STATUS read that shows BUSY 0 after one that shows BUSY 1, or None."""
+    busy_seen = False
+    for word in words:
+        if LearnStatus.from_word(word).busy:
+            busy_seen = True
+        elif busy_seen:
+            return word
+    return None
+
+
+# Pass reporting across rst_cfg_n
+
+def cfg_edge_after(core_edge):
+    """Return the first clk_cfg edge after clk_core edge core_edge, clk_cfg edge m being clk_core edge 2m."""
+    return core_edge // 2 + 1
+
+
+def cfg_reset_fails_pass(steps, reset_edge, release_edge):
+    """Return whether rst_cfg_n ends a pass as failed with FAIL_CFG_RESET.
+
+    steps[m] is the step that the pass holds just after clk_cfg edge m, 0 once it has ended.
+    reset_edge is r, the first clk_cfg edge that samples rst_cfg_n low, and release_edge the first
+    clk_cfg edge at which the registers are out of reset again. A START or ABORT that takes effect
+    is already in steps. A pass in step 1 or 2 at any edge from r+2 up to release_edge fails, and a
+    pass that has reached step 3 by edge r+2 goes on.
+    """
+    return any(steps[edge] in CFG_RESET_STEPS for edge in range(reset_edge + 2, release_edge))
+
+
+def report_edges(end_edge, reset_edge=None, release_edge=None, core_reset_edge=None):
+    """Return the clk_cfg edges at which STATUS and LEARN_STATUS show the end of a pass.
+
+    end_edge is the clk_core edge at which the pass ends, whatever ends it. reset_edge is r, the
+    first clk_cfg edge that samples rst_cfg_n low, and release_edge the first clk_cfg edge at which
+    the registers are out of reset again; give neither without rst_cfg_n. core_reset_edge is the
+    clk_core edge at which the clk_core domain enters reset, which is end_edge for a pass that
+    rst_core_n ends.
+
+    The end is shown at the first clk_cfg edge after end_edge. An end shown by edge r-1 is cleared
+    with STATUS and not shown again. Any later end is shown at release_edge at the earliest, and is
+    lost (no edge) if the clk_core domain enters reset before release_edge, because both domains
+    are then in reset together.
+    """
+    if core_reset_edge is not None and core_reset_edge < end_edge:
+        raise ValueError("rst_core_n ends the pass, so the end cannot come after it")
+    shown = cfg_edge_after(end_edge)
+    if reset_edge is None or shown < reset_edge:
+        return [shown]
+    if core_reset_edge is not None and core_reset_edge < 2 * release_edge:
+        return []
+    return [max(shown, release_edge)]
+
+
+def read_shows_end(read_edge, end_edge, reset_edge=None, release_edge=None, core_reset_edge=None):
+    """Return whether a STATUS read whose RVALID rises at clk_cfg edge read_edge returns the end.
+
+    The read returns the registers as they stand just before read_edge, and no write-1-to-clear
+    comes between. The other arguments are those of report_edges. No read raises RVALID after edge
+    r until the registers are out of reset.
+    """
+    if reset_edge is not None and reset_edge < read_edge <= release_edge:
+        raise ValueError(f"no read raises RVALID at edge {read_edge} in the register reset")
+    edges = report_edges(end_edge, reset_edge, release_edge, core_reset_edge)
+    if not edges:
+        return False
+    if reset_edge is not None and edges[0] < reset_edge < read_edge:
+        return False
+    return edges[0] < read_edge
+
+
+# DAC lanes at rst_tx_n
+
+def lane_stop_edges(a):
+    """Return the clk_tx edges of the last whole lane sample at rst_tx_n and of the launch flops' reset.
+
+    a is the first rising clk_tx edge that samples rst_tx_n low, counted in the lane framing, in
+    which I words follow even edges. The launch flops are reset at the first even edge after a, and
+    the last sample sent is the one before it. Returns the edges after which its I and Q words are
+    driven, and the reset edge. dacN_clk gives no pulse after the reset edge, and the data pins are
+    zero from the falling edge after it.
+    """
+    reset_edge = a + 2 - a % 2
+    return reset_edge - 2, reset_edge - 1, reset_edge
 
 
 # Beat stream
