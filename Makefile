@@ -24,6 +24,7 @@ unit-test:
 	bash tests/datapath/run.sh
 	bash tests/lanes/run.sh
 	bash tests/engine/run.sh
+	bash tests/ports/run.sh
 
 # Sign-off groups that need only the sources
 bench-signoff:
