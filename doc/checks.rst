@@ -297,6 +297,7 @@ the second, so you should expect a step to vary by about 10% from run to run.
      - e303c9b (s)
      - 4b225fb (s)
      - fafe2af (s)
+     - 2c7250a (s)
    * - model
      - ``model-test``
      - 1
@@ -304,6 +305,7 @@ the second, so you should expect a step to vary by about 10% from run to run.
      - 1
      - 1
      - 1
+     - 3
    * - units
      - ``unit-test``
      - 311
@@ -311,6 +313,7 @@ the second, so you should expect a step to vary by about 10% from run to run.
      - 157
      - 156
      - 176
+     - 893
    * - signoff-function
      - ``bench-signoff``
      - 127
@@ -318,6 +321,7 @@ the second, so you should expect a step to vary by about 10% from run to run.
      - 141
      - 144
      - 131
+     - 268
    * - eco1-signoff-function
      - ``eco1-bench-signoff``
      - not in CI
@@ -325,10 +329,12 @@ the second, so you should expect a step to vary by about 10% from run to run.
      - not in CI
      - 27
      - 29
+     - left CI
    * - coverage
      - ``coverage``
      - 41
      - 35
+     - left CI
      - left CI
      - left CI
      - left CI
@@ -339,6 +345,7 @@ the second, so you should expect a step to vary by about 10% from run to run.
      - 24
      - 23
      - 24
+     - 49
    * - flow
      - ``ci-flow``
      - 452
@@ -346,6 +353,7 @@ the second, so you should expect a step to vary by about 10% from run to run.
      - 426
      - 405
      - 447
+     - 1160
    * - floorplan-check
      - ``check-floorplan``
      - 17
@@ -353,6 +361,7 @@ the second, so you should expect a step to vary by about 10% from run to run.
      - 2
      - 2
      - 2
+     - 5
    * - utilization
      - ``check-utilization``
      - 1
@@ -360,6 +369,7 @@ the second, so you should expect a step to vary by about 10% from run to run.
      - 0
      - 0
      - 1
+     - 2
    * - early
      - ``early``
      - 59
@@ -367,6 +377,7 @@ the second, so you should expect a step to vary by about 10% from run to run.
      - 62
      - 60
      - 65
+     - 173
    * - eco1-early
      - ``eco1-early``
      - not in CI
@@ -374,6 +385,7 @@ the second, so you should expect a step to vary by about 10% from run to run.
      - not in CI
      - not in CI
      - 156
+     - left CI
    * - whole run
      - ``.ci/run``
      - 1033
@@ -381,6 +393,14 @@ the second, so you should expect a step to vary by about 10% from run to run.
      - 813
      - 818
      - 1033
+     - 2,563
+
+The column 2c7250a is ``.ci/run`` with an empty HOME on a clean checkout of
+that commit, while run r28's tree, global and detailed routing held eight
+cores (load average 10 to 12). Release 1.1's two steps had left CI with its
+ECO, and the units step now also builds and runs the port bench
+(``tests/ports``), about 50 s on an idle machine and about five minutes under
+that load. The flow step took 1160 s against 447 s before, for the same load.
 
 The step eco1-signoff-function came after e303c9b. It applies the patches in
 ``eco/`` to copies of the sources (``make eco1-sources``) and runs sign-off's

@@ -34,6 +34,21 @@ handoff: $(FLOW_RESULTS)/6_final.gds
 	cp $(HANDOFF_RESULTS)/6_final.v $(HANDOFF_DIR)/dpd.v
 	ls -l $(HANDOFF_DIR)
 
+.PHONY: views-of-record
+
+# Views of record, copied from the hand-off
+# The views must come from the layout that stands in the build now, so the hand-off's constraints,
+# which name their layout by checksum, are compared with it first.
+VIEWS_OF_RECORD := views/release-1.2
+VIEW_FILES := dpd.lef dpd_slow.lib dpd_fast.lib
+views-of-record:
+	layout=$$(sha256sum $(FLOW_RESULTS)/6_final.odb | cut -d ' ' -f 1) && \
+	  grep -qx "# 6_final.odb sha256 $$layout" $(HANDOFF_DIR)/dpd_func_slow.sdc || \
+	  { echo "views-of-record: $(HANDOFF_DIR) was not written from $(FLOW_RESULTS)/6_final.odb"; exit 1; }
+	mkdir -p $(VIEWS_OF_RECORD)
+	cp $(addprefix $(HANDOFF_DIR)/,$(VIEW_FILES)) $(VIEWS_OF_RECORD)/
+	cd $(VIEWS_OF_RECORD) && sha256sum $(VIEW_FILES)
+
 .PHONY: lane-table
 
 # Lane offset table of the hand-off, as a generated document (make lane-table RUN=r23)
