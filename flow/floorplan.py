@@ -115,6 +115,8 @@ def main():
     parser.add_argument("--utilization", type=float, default=53.0)
     parser.add_argument("--aspect", type=float, default=2.0)
     parser.add_argument("--channel", type=float, default=10.0)
+    # Rows of the outline held since RTL freeze (213.84 x 106.92 um); 0 sizes the outline anew
+    parser.add_argument("--rows", type=int, default=388)
     args = parser.parse_args()
 
     # Measure the synthesized netlist
@@ -147,10 +149,12 @@ def main():
     # Size the outline
     # The core holds the scan netlist and the macros at the starting utilization. The die is exactly
     # twice as wide as it is high, and the core is a whole number of row pairs inside a fixed margin.
+    # The outline joined the specification's limits at RTL freeze, so a later netlist keeps it, and
+    # check-utilization judges the starting utilization that results.
     needed = (cell_area + scan_growth + macro_area) / (args.utilization / 100.0)
     best = None
-    for pairs in range(10, 2000):
-        rows = 2 * pairs
+    row_counts = [args.rows] if args.rows else [2 * pairs for pairs in range(10, 2000)]
+    for rows in row_counts:
         die_height = 2 * CORE_MARGIN + rows * ROW_HEIGHT
         die_width = args.aspect * die_height
         core_width = snap_down(die_width - 2 * CORE_MARGIN, SITE_WIDTH)
