@@ -13,6 +13,36 @@ figure below that names run r24 holds for r25 as well, and comes from that
 layout unless another run is named. Release 1.1 is a functional ECO on that
 layout, with its own hand-off views (section "Hand-off views").
 
+Release 1.2 mends six faults that release 1.1 showed at its ports, and it is
+built as a new layout from the sources. Its first layout, run r28, is not
+signed off, because its floorplan took an outline one row pair larger than the
+specification's (214.92 × 107.46 µm, so every pin moved by up to 1 µm). The
+flow now holds the outline of RTL freeze, from which its floorplan script
+places the pins as in release 1.1 (clk_core at x 133.740 µm, for example, on
+r28's netlist). Until a run of release 1.2 is signed off, the figures
+and hand-off views in these notes are release 1.1's. What the converter and
+software see changes as "Dianthus-DPD interface" states it:
+
+* After rst_tx_n, each lane stops after a whole sample. The launch flops reset
+  at the first even clk_tx edge after the edge at which the block first
+  samples rst_tx_n low, dacN_clk gives no pulse after that edge, and its first
+  pulse after the reset follows edge 2 of the new framing (section "DAC
+  lanes").
+* A table window write that rst_core_n cuts off answers OKAY exactly when its
+  entry was written, in the half that was then the shadow half (section
+  "Errors").
+* LEARN_STATUS gains FAIL_CFG_RESET in bit 14. BUSY follows STEP, and the
+  first read that shows BUSY 0 after a pass carries that pass's ANTENNA,
+  OFFSET and cause bits, FAIL_CORE_RESET included (section "Register map").
+* A pass takes OBS_DELAY at START, with LOOP_GAIN and MU_SHIFT, and ends as
+  failed with FAIL_CFG_RESET when rst_cfg_n holds the registers during its
+  fill or capture. A pass that ends while the registers are in reset is shown
+  once they are out of it, within the limits that section "Resets" gives
+  (sections "Resets" and "Learning pass").
+
+The ID register reads 0x44504401 in both releases, so software cannot tell
+them apart by it.
+
 Pins
 ----
 

@@ -10,6 +10,7 @@ import odb
 UTILIZATION = 53.0
 UTILIZATION_TOLERANCE = 1.0
 ASPECT = 2.0
+DIE_AREA_LIMIT = 22864.0
 ASPECT_TOLERANCE = 0.01
 TOP_LAYER = "M7"
 NORTH_CLEARANCE = 1.0
@@ -76,6 +77,8 @@ def check_outline(block):
     width = microns(block, die.dx())
     height = microns(block, die.dy())
     report(f"die {width:.3f} x {height:.3f} um")
+    if width * height > DIE_AREA_LIMIT:
+        fail(f"die area {width * height:.1f} um2, over the outline of RTL freeze ({DIE_AREA_LIMIT:.0f} um2)")
     if abs(width / height - ASPECT) > ASPECT * ASPECT_TOLERANCE:
         fail(f"outline aspect {width / height:.3f}, expected {ASPECT} with the long edge south")
 
