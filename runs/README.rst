@@ -275,3 +275,12 @@ the last full sign-off run, written by ``signoff run signoff/dpd.toml
      - not recorded (incremental)
      - 0 (router), 0 judged by sign-off's deck
      - 8,190.1 cells, 4,213.4 macros
+   * - r28
+     - 317dd3d (release 1.2's RTL), clean clone, empty build
+     - GDS, hand-off and full sign-off: SIGNOFF FAIL on the outline alone (214.92 × 107.46 µm, one row pair over), fixed in ab4c81b
+     - +25.2 (sign-off, SS, clk_core)
+     - 0
+     - +9.0 (both modes, FF); 2,442 tree-stage and 112 global-route hold buffers
+     - 0 at global routing
+     - 0 (router), 0 judged by sign-off's deck
+     - 8,335.3 cells, 4,213.4 macros

@@ -1,0 +1,115 @@
+Run r28: release 1.2, first layout
+==================================
+
+Run r28 is ``make signoff NUM_CORES=8`` in a clean clone of commit 317dd3d
+with an empty build folder, started at 03:50:18. Commit 317dd3d holds the RTL
+of release 1.2 (the mends of design review X1 to X14) and the clock leaf fix
+below. It is the first layout of release 1.2 and is not signed off::
+
+   PASS  slack        36 of 36 items passed, 368 s
+   PASS  lvs          7 of 7 items passed, 510 s
+   PASS  ir           2 of 2 items passed, 1277 s
+   FAIL  goals        2 of 3 items passed, 0 s
+   SIGNOFF FAIL dpd (not signed off): 26 passed; failed: goals; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   === signoff: FAILED in 1290 s
+
+The goal that fails is the outline::
+
+   fail die_area_um2 : 23095 (at most 22864)
+   floorplan: cells 7088.2 um2, scan growth 538.4 um2, macros 4213.4 um2
+   floorplan: die 214.920 x 107.460 um, core 212.760 x 105.300 um, starting utilization 52.85%
+
+Cause and fix
+-------------
+
+``flow/floorplan.py`` sized the core from each netlist at 53% starting
+utilization and took the row count whose core area came nearest. The mended
+netlist needs 22,340 µm² of core at 53%. Release 1.0's 388 rows give 22,176 µm²
+and 390 rows give 22,404 µm², which lies nearer, so the die grew by one row
+pair to 214.92 × 107.46 µm, over the outline of RTL freeze that the
+specification's limits hold (213.84 × 106.92 µm, at most 22,864 µm²). Every pin
+moved with it, by up to 1 µm. Commit ab4c81b holds the outline at 388 rows,
+which on r28's netlist gives a starting utilization of 53.39%, and
+check-floorplan now fails a die over 22,864 µm², which CI judges on its own
+placement: it failed on r28's floorplan ("die area 23095.3 um2, over the
+outline of RTL freeze") and passed on a floorplan of ab4c81b's flow from the
+same sources (213.84 × 106.92 µm, 53.37% without taps). No run has yet built
+the layout of the held outline.
+
+The tree stage first stopped on the mended netlist with ``[ERROR FLW-0950]
+Clock net clknet_2_2_0_u_observation.u_fifo.g_entry[0].entry_clk is not in
+the database`` (in a trial from the same sources, not recorded as a run). The
+clock leaf split looked up a slow leaf net by the timing engine's name, which
+drops the escapes of the brackets that the database keeps. It now takes the
+database handle of the net (commit 317dd3d), and r28's tree stage ran through.
+
+Figures
+-------
+
+Sign-off's figures on r28's layout (``runs/signoff.csv``, written by this
+run's ``--record``; paths through the SRAMs are estimates)::
+
+   func  SS: setup +25.2 hold +32.5  TT: setup +35.7 hold +19.5  FF: setup +39.2 hold +9.0
+   shift SS: setup +859.7 hold +32.5  TT: setup +870.1 hold +19.5  FF: setup +876.8 hold +9.0
+   cells 50,611 at synthesis (55,504 with buffers and ties), 61,069 placed; cell area 8,335.3 um2
+   port skew clk_core 21.5 ps, scan_clk 50.4 ps (SS); clock slew 38.6 ps (TT)
+   IR drop 1.43% (10.0 mV); power 80.0 mW at TT, 49.5 mW in the SRAMs (estimate)
+   router violations 0; DRC 0 judged; coverage 98.5% of lines and branches
+   mutants 28 of 30 and 18 of 20 caught
+
+The flow's own figures at each stage, in its combined constraints::
+
+   placement repair   worst slack max 0.06 ps
+   tree stage         worst slack max -0.25 ps, min 13.97 ps; 2,442 hold buffers (r24: 2,760)
+   global route       setup -14.5 ps (4 endpoints, CORDIC stage), hold +15.0 ps; 112 hold buffers
+   routed-block ECO   setup +1.1 ps before, +25.2 ps after the threshold swaps; hold: 0 endpoints under 8 ps at FF
+
+Wall time of each stage
+-----------------------
+
+From the start of ``make signoff``, by the end time of each stage's last log.
+A CI run (four threads), port bench builds and helpers' simulations shared
+the machine until about 05:25.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Ends at
+     - Wall time (min)
+   * - synthesis and floorplan
+     - 03:56
+     - 6
+   * - placement
+     - 04:12
+     - 16
+   * - clock tree (with the restitch and timing repair)
+     - 04:37
+     - 25
+   * - global route (with repair)
+     - 04:56
+     - 19
+   * - detailed route and fill cells
+     - 07:23
+     - 147
+   * - routed-block ECO, final report, netlist and GDS
+     - 07:51
+     - 28
+   * - hand-off
+     - 08:01
+     - 10
+   * - sign-off (``--record``)
+     - 08:22
+     - 22
+
+Detailed routing took 147 minutes against run r25's 56. Its first pass left
+18,556 violations, and the next passes 2,408, 1,536, 23, 3, 3 and 0. The
+cause of the slower routing was not traced, and global routing had no
+overflow.
+
+What was not checked: the project's own checks on this layout are listed in
+the run's log, and their figures that the README gives come from it (clocks,
+lanes, SLVT, utilization, scan shift, hold reports, hand-off read-backs,
+four-state, latency, coverage). The hand-off views of r28 are not views of
+record, since its outline is not the specification's. The run was not
+repeated.
