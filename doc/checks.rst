@@ -53,7 +53,7 @@ out, fails.
      - none; a report, which fails when it cannot run or a buffer has no power figure
      - ``6_final.odb``, sign-off's FF SPEF and per-instance power
    * - check-floorplan
-     - outline, macro places and orientation, pin sides and order, fences, routing layers, and the scan chains (eight, each in one domain, falling-edge flops first, balanced, none on a synchronizer's first stage); with ``FLOORPLAN_ARGS=--leaf-order``, also that each clock leaf forms one run of flops in each chain
+     - outline (2:1, and no larger than the 22,864 µm² of RTL freeze), macro places and orientation, pin sides and order, fences, routing layers, and the scan chains (eight, each in one domain, falling-edge flops first, balanced, none on a synchronizer's first stage); with ``FLOORPLAN_ARGS=--leaf-order``, also that each clock leaf forms one run of flops in each chain
      - the floorplan and scan targets of the specification
      - ``2_floorplan.odb`` and ``PLACED_ODB`` (``3_3_place_gp.odb`` in CI, ``6_final.odb`` with ``--leaf-order`` in ``make signoff``)
    * - scan-sim
