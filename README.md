@@ -11,212 +11,149 @@ tables between two of its samples. Software reaches the block over AXI4-Lite.
 The block is hardened flat as `dpd` in ASAP7 at 1.12 GHz with
 OpenROAD-flow-scripts.
 
-![Routed layout](runs/dpd_r27_routed.png)
+![Routed layout](runs/dpd_r28_routed.png)
 
-Routed layout of release 1.1 (run r27), as drawn by the flow's final report
-(reduced). It is release 1.0's layout with a functional ECO of 288 cells.
+Routed layout of run r28, release 1.2's first layout, which is not signed off
+because its outline is one row pair larger than the specification's. The
+flow's final report drew it (reduced).
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is a functional ECO on release 1.0's routed block. It mends the
-window handshake between clk_cfg and clk_core: a table window access that
-waits for its memory when rst_cfg_n asserts (possible only under a stream of
-broken instants) could be answered by the next access's completion, so that a
-write got OKAY without landing or a read returned another access's data. The
-engine now tells the register block when it is idle, a request is raised only
-then, and an engine access that finds an access from before the reset still
-running is answered SLVERR at once ("Dianthus-DPD interface", section
-"Resets"). The testbench run window_reset fails on release 1.0's RTL and
-passes on release 1.1's.
+Release 1.2 mends six faults that release 1.1 showed at its ports with legal
+input, and it is built as a new layout from the sources, not as an ECO. The
+faults were a
+corrupted last DAC word at rst_tx_n, a table window write answered SLVERR
+although rst_core_n had let it land, LEARN_STATUS.ANTENNA lost across
+rst_cfg_n, the end of a pass lost while rst_cfg_n held the registers, BUSY
+read with STEP 0 while rst_core_n ended a pass, and a pass that learned from
+captures that rst_cfg_n had changed and still swapped. Design review X1 to X14
+gives each fault, the review of the proposed mends and the test that covers
+each. The port bench `tests/ports` has one test for each fault, and each test
+fails on release 1.1's RTL and passes on release 1.2's.
 
-Release 1.1 is commit b65f388, built by run r27 (`runs/r27_release_1_1.rst`):
-`make signoff NUM_CORES=8` from a clean clone with an empty build folder,
-moved forward to b65f388 before its ECO stages began. It rebuilt release 1.0
-byte for byte and signed it off again (**SIGNOFF PASS**, 28 checks), then
-built the ECO, whose sign-off `signoff run signoff/dpd_eco1.toml --record`
-ends in **SIGNOFF PASS** (30 checks passed; antenna, levels, faults and record
-not applicable). `signoff run signoff/dpd_eco1.toml --release` passes (31
-checks, the record among them) with `signoff/pending` empty, and all 28 steps
-of `make signoff` pass, those of release 1.0 and the same checks on release
-1.1's layout and patched RTL. The commits after b65f388 add a make target for
-release 1.1's lane table, documents and records.
+What changes for the integrator ("Dianthus-DPD interface" states each rule):
 
-What changes for the integrator:
+- The DAC lanes stop after a whole sample at the first even clk_tx edge after
+  rst_tx_n is sampled low, and no lane clock pulse carries the byte that can
+  stay on the pins. The first pulse after the reset follows framing edge 2, as
+  before.
+- A table window write that rst_core_n cuts off answers OKAY exactly when its
+  entry was written, in the half that was the shadow half then.
+- LEARN_STATUS gains [14] FAIL_CFG_RESET. BUSY is 1 exactly when STEP is 1 to
+  5, ANTENNA is the pass's own, and the first idle read after a pass carries
+  its OFFSET and cause, FAIL_CORE_RESET included.
+- A pass takes ANTENNA, MU_SHIFT, LOOP_GAIN and OBS_DELAY at START. If
+  rst_cfg_n holds the registers during its fill or capture, it ends as failed
+  with FAIL_CFG_RESET and swaps nothing. The end of a pass under rst_cfg_n is
+  shown once after the reset.
+- The layout is built anew from the sources, so every view changes. Release
+  1.2 has no signed-off layout yet (section "Status"), and run r28's outline
+  and pins are not the specification's.
 
-- Nothing at the pins. The ports, pin shapes, pin order, outline and clock
-  trees are release 1.0's, and sign-off's frozen check holds them to it. The
-  LEF is the same file as release 1.0's.
-- Some timing arcs moved, all within the specification's port budgets, which
-  sign-off checks. In the Liberty views, the AXI ready and valid outputs and
-  cfr_ready leave up to 95.6 ps later at SS (50.9 ps at FF), and the setup of
-  axi_rready and axi_bready grew by up to 45.4 ps. The cause of each arc's
-  move was not traced. Take the views of release 1.1.
-- Release 1.1's hand-off folder is `build/handoff-eco1` (`make eco1-handoff`).
-  Its LEF and Liberty views are committed as views of record in
-  `views/release-1.1`, and sign-off compares every rebuild with them.
-- Software sees SLVERR, read data 0 and no effect for a table or capture
-  window access, a SWAP, or a START or ABORT that would act, while an access
-  cut off by rst_cfg_n still runs in clk_core. That happens only under broken
-  instants and ends at the next free cycle of that access's memory.
+The interface also gives rules that were missing or open before: the peak
+rate from empty lane FIFOs, when register writes reach the samples, when the
+status registers change against the event at the ports, irq as a register,
+clk_obs at clk_tx's frequency, one AXI write and one read at a time, the
+latency from a beat to its lane's I word, cfr_ready at rst_tx_n, window access
+time, accesses at the end of rst_core_n, the windows after a failed pass and
+writes of CONFIG and the taps during a pass.
 
-The ECO keeps release 1.0's sources as they are. `eco/window_idle.patch`
-(RTL) and `eco/window_reset_run.patch` (testbench) apply to copies under
-`build/eco1/src`. The stages in `flow/eco1.mk` synthesise the patched RTL with
-release 1.0's settings, find the 44 register inputs whose logic changed by
-simulation and prove every reused net with Z3, bring in the changed cones (278
-cells), remove the 181 gates that then drive nothing, place the new cells with
-every other cell held, repair setup and hold on the patch's paths alone (9
-hold buffers, one repair buffer, six cells resized, one of them moved), route
-the touched nets again and write the GDS. Sign-off's configuration is
-`signoff/dpd_eco1.toml`, with the locked limits, a frozen table against
-release 1.0's final database and goals on the ECO's size.
-
-| ECO figure (sign-off) | Bound, from the patch | Release 1.1 |
-|---|---|---|
-| cells added | 322 | 288 |
-| cells removed | 181 | 181 |
-| cells moved | 1 | 1 |
-| nets rerouted | 1,400 | 1,166 |
-
-## Release 1.0
-
-Release 1.0 is commit c746560. Run r25 built it with `make signoff
-NUM_CORES=8` from a clean checkout with an empty build folder
-(`runs/r25_release_1_0.rst`). `signoff run signoff/dpd.toml --record` ends in
-**SIGNOFF PASS** (28 checks passed; frozen, antenna, rebuilt, levels, faults
-and record not applicable), `signoff run signoff/dpd.toml --release` passes
-with `signoff/pending` empty, all 14 steps of its check sequence pass
-(sign-off and 13 of the project's own, the read-backs of the hand-off views
-among them), and `make handoff` wrote every view. The commits after c746560 change documents and records only.
-
-| Hand-off file (`build/handoff`) | Content |
-|---|---|
-| `dpd.gds` | the layout |
-| `dpd.lef` | abstract: outline, pins, supply pins on M8, blockages over the whole outline on M1 to M8 |
-| `dpd_slow.lib`, `dpd_fast.lib` | timing views at SS and FF, each written in a session of its own corner after the SPEF is read |
-| `dpd.v` | the routed netlist, with the scan chains |
-| `dpd_slow.spef`, `dpd_fast.spef` | parasitics of the routed block |
-| `dpd_func_CORNER.sdc`, `dpd_shift_CORNER.sdc` | the constraints of each mode at the slow, typical and fast corner, each standing alone |
-| `lane_offsets.rst` | data-to-clock offsets of each DAC lane at the pins (`doc/lane_offsets.rst` holds r25's) |
-
-Known limits of 1.0:
-
-- The kit's SRAM views are typical-only, so every timing, power and IR-drop
-  figure through the SRAMs is an estimate.
-- The clock trees route on the platform's layers, trunks from M4 up, and not
-  on M5 to M7 with a double-width trunk rule as planned. Run r19b found that
-  the plan's layers take the tracks over the SRAMs, which block M1 to M4, so
-  that signal nets between the SRAM pairs go round the SRAM row (-243 ps of
-  setup before repair against -52 ps).
-- The Liberty views carry no on-chip variation and one clock-to-output delay
-  for each arc, so you must time hold from the block's outputs flat at the top
-  ("Dianthus-DPD integration notes", section "Hand-off views").
-
-To rebuild release 1.0 alone, check out c746560 and run `make signoff
-NUM_CORES=8` (109 minutes at eight threads in run r25). On release 1.1's
-commit the same command rebuilds release 1.0 first, byte for byte, and then
-the ECO. After the flow, `make
-handoff` alone rebuilds the views. The integration notes
-(`doc/integration.rst`) give the pins, clocks, constraints, resets, power
-feeds, scan hookup and SRAM caveats that a chip team needs.
+Release 1.1's ECO is no longer part of the build, since its change is in
+`rtl/` and `tb/` now. Its patches, stages, checks, sign-off configuration and
+views of record stay in the tree and run at commit b65f388
+(`eco/README.rst`).
 
 ## Status
 
-The block is **signed off** at release 1.1 (run r27) and at release 1.0 (run
-r25). Run r27, from a clean checkout with an empty build folder, rebuilt
-release 1.0 byte for byte from the placed design to the final database and
-netlist, signed it off again, then ran the ECO and signed off dpd_eco1.
-`runs/signoff.csv` holds the figures that sign-off recorded for both levels.
+Release 1.2 is **not signed off**. Its RTL, port bench, reference model and
+documents are done, and its first layout, run r28, passes every sign-off check
+but one. Run r28 is `make signoff NUM_CORES=8` in a clean clone of commit
+317dd3d with an empty build folder (`runs/r28_release_1_2.rst`). `signoff run
+signoff/dpd.toml --record` ends in **SIGNOFF FAIL** on goals alone (26 checks
+passed): the floorplan script sized the outline from the mended netlist and
+took the next row pair, 214.92 × 107.46 µm (23,095.3 µm²), over the outline of
+RTL freeze (at most 22,864 µm²). Commit ab4c81b holds that outline (213.84 ×
+106.92 µm, 53.39% starting utilization on r28's netlist), check-floorplan now
+fails a larger die in CI, and `signoff/pending` lists the miss with its
+figure. The next step is a release run of the current sources, which no
+session has made yet, so no layout of the current sources exists.
 
-What changed for 1.1:
+Releases 1.1 (run r27, commit b65f388) and 1.0 (run r25, commit c746560) stay
+signed off with the faults that release 1.2 mends. Their hand-off views are
+the last signed-off ones, and the integration notes give their figures.
 
-- The fault: a window access cut off by rst_cfg_n under broken instants could
-  be answered by a later access's completion (design review W1). The fix was
-  reviewed before the RTL patch, and the review changed it from waiting to
-  SLVERR at once (W2 to W6).
-- The testbench run window_reset (eight rounds: waiting writes and reads,
-  SWAP, START, another antenna, CONFIG, a capture read and rst_core_n) fails
-  on release 1.0's RTL with 20 errors and passes on release 1.1's. The
-  reference model has the rule (`serve_after_cfg_reset`).
-- The ECO stages (`flow/eco1.mk`) patch release 1.0's routed database without
-  a new placement or routing of the block (run r26 records the trials).
-- Release 1.1's LEF and Liberty views are views of record
-  (`views/release-1.1`), which sign-off's rebuilt check compares with every
-  build.
-- CI also runs lock, design and bench of dpd_eco1 (ten bench runs) and
-  sign-off's early checks on the patched synthesis.
-
-What changed for 1.0 is in the records of runs r23 to r25.
-
-What is closed: everything that sign-off judges at both levels, the
-specification and interface, the reference model, the RTL and its patch, the
-top-level testbench (ten runs on release 1.1), the unit benches, the
-four-state reset check, the scan shift simulation of both final netlists, the
-DAC lane offsets, the clock tree targets, the SLVT share, the outline, the
-hand-off views of both releases and their read-backs, and a repeat of release
-1.0's flow from a clean checkout (r27, as r24 and r25 before).
+What is closed: the six faults at the ports, each with a port bench test that
+fails on release 1.1 and passes now, the interface's statement of every
+changed rule and of the sixteen rules that were missing or open, the design
+review of the mends (X1 to X14), the reference model's rules, the unit
+benches, the four-state check, and on r28's layout every sign-off check but the
+outline (setup, hold, skew, slew, IR drop, DRC, LVS, equivalence, crossings,
+gate-level simulation, coverage and mutants).
 
 What is open or thin:
 
-- The clock routing layers differ from the plan (section "Release 1.0"). A
-  layer range that leaves the tracks over the SRAMs free was not tried.
-- The 1,631 hold buffers on the SRAM inputs remain. An SRAM clock earlier than
-  its registers would remove them at the cost of the read paths' setup, and
-  was not tried.
-- Two surviving mutants are argued as equivalent, not killed
-  (`tb/README.rst`). window_reset leaves out an ABORT or a START that would
-  not act, rst_cfg_n at other points of the waiting access, both resets
-  together and the data of a capture read (listed in the patched bench's
-  README).
-- The ECO's cone search proves every reused net and every input near a
-  changed one with Z3, but judges the other 6,265 register inputs unchanged
-  on 16,384 random patterns. Sign-off's equivalence check then proves the
-  whole netlist.
-- Release 1.0 has no committed views of record. Repeatability was shown at
-  eight threads only.
+- The outline of r28 (above), and so every hand-off view of release 1.2.
+- The clock trees route on the platform's layers, trunks from M4 up, and not
+  on M5 to M7 with a double-width trunk rule as planned. Run r19b found that
+  the plan's layers take the tracks over the SRAMs, which block M1 to M4.
+- Sign-off's mutants leave three survivors, of which two are argued as
+  equivalent (`tb/README.rst`) and one (busy_done stuck at 0) is not killed by
+  the locked top-level bench. A fourth seen by the RTL's author
+  (report_taken stuck at 0) is killed by the port bench, which sign-off's
+  mutants check does not run.
+- The port bench's checks that were never seen to fail on a bad input, and
+  its limits, are listed in `tests/ports/README.rst`. window_core_reset
+  accepts OKAY whenever the entry holds the new value, so it does not catch a
+  write carried out after the reset. No bench drives a START accepted at edge
+  r-1 of rst_cfg_n (design review X12).
+- Run r28's detailed routing took 144 minutes against release 1.0's 56, from
+  18,556 violations after the first pass. Its cause was not traced.
+- The SRAMs' views are typical-only, so every timing, power and IR-drop
+  figure through them is an estimate.
 - The placed-design target (clk_core within about 5% of the period before the
-  tree) has a report, not a check, and its last figure is run r15's.
+  tree) has a report, not a check.
 
 ## Targets
 
 Each row gives the limit that a check or the specification holds the block
-to, and the figures of release 1.0 (run r25) and release 1.1 (run r27).
-Sign-off's figures come with 5% OCV, the clock uncertainty and its own
-extraction, one corner at a time.
+to, and the figures of release 1.1 (run r27) and of release 1.2's first layout
+(run r28, not signed off). Sign-off's figures come with 5% OCV, the clock
+uncertainty and its own extraction, one corner at a time.
 
-| Target | Limit, and what holds it | Release 1.0 (r25) | Release 1.1 (r27) |
+| Target | Limit, and what holds it | Release 1.1 (r27) | Release 1.2, run r28 |
 |---|---|---|---|
-| clk_core at 1.12 GHz, functional setup | slack at least 0 in every path group at SS, TT and FF (sign-off) | +23.9 ps at SS, +37.7 ps at TT, +39.9 ps at FF | the same |
-| hold, every mode and corner, 8 ps uncertainty | slack at least 0 (sign-off); the ECO gives every endpoint 8 ps at FF (flow) | functional +36.2, +22.0, +10.6 ps; shift +20.7, +14.1, +9.6 ps (SS, TT, FF) | functional +36.2, +20.8, +10.6 ps; shift +21.0, +14.4, +8.1 ps |
-| scan shift at 100 MHz | slack at least 0 (sign-off) | setup +859.9 ps at SS | +859.8 ps |
-| skew at the port registers of each clock | 5% of the period, 44.6 ps for clk_core and 500 ps for scan_clk (sign-off) | clk_core 15.5 ps, scan_clk 42.3 ps at SS | clk_core 15.6 ps, scan_clk 43.3 ps |
-| clock slew | 60 ps at TT (sign-off) | 47.1 ps | 47.1 ps |
-| signal slew and capacitance | 320 ps and the libraries' limits (sign-off) | 278.6 ps and 16.6 fF of 23.0 fF at worst | 299.0 ps and 16.7 fF |
-| size | 52,000 cells planned, at most 78,000 at synthesis, buffers and ties aside (sign-off) | 49,826 cells (54,706 with buffers and ties); 59,865 placed with the trees, repair and 2,848 hold buffers | 49,904 (54,768); 59,972 placed |
-| outline at RTL freeze | at most 22,864 µm² (sign-off goal) | 213.84 × 106.92 µm, 22,863.8 µm² | the same, held by the frozen check |
-| starting utilization and shape | 53% ± 1.5 points, 2:1 within 2% (check-utilization) | 53.57% with taps (52.92% without), 2.0000:1 | release 1.0's floorplan |
-| port to lane FIFO write | at most 24 clk_core cycles (datapath unit bench) | 21 cycles on every antenna | 21 cycles |
-| throughput | 1,000 beats per 1,000 cycles at peak, no stall at 4 × 245.76 MS/s (sign-off goals from the testbench) | 1,000; 0 stall cycles | 1,000; 0 |
-| SLVT share | at most 35% of cells (check-slvt) | 11.27% | 11.31% |
-| DAC data to lane clock at the pins | within ±120 ps, each lane, corner and edge (check-lanes, sign-off's lane timing) | -34.8 to -8.2 ps at SS, -12.4 to +0.3 ps at FF; worst margin 85.2 ps | -35.0 to -8.2 ps at SS, -12.4 to +0.3 ps at FF; worst margin 85.0 ps |
-| clk_core skew and insertion | 80 ps and 350 ps (check-clocks) | 59.2 ps and 335.1 ps at SS (44.7 and 214.8 ps at FF) | 59.8 ps and 335.0 ps at SS (44.6 and 214.6 ps at FF) |
-| clk_tx and clk_obs insertion | 350 ps (check-clocks) | 195.8 and 217.3 ps at SS | 195.8 and 217.6 ps |
-| observation capture flops | clock arrival at most 200 ps (check-clocks); the plan gave about 100 to 200 ps | 94.5 to 97.7 ps at SS and 48.7 to 54.5 ps at FF, below the plan's range; the specification's section "clk_obs" gives why a smaller arrival is no fault | 94.8 to 97.2 ps at SS, 48.9 to 53.8 ps at FF |
-| clk_cfg against clk_core at the crossings | within 30 ps (check-clocks) | clk_cfg 9.4 ps later at SS, 2.9 ps earlier at FF | clk_cfg 9.9 ps later at SS, 2.4 ps earlier at FF |
-| static IR drop | 2.5% per rail, fed at the M9 crossings (sign-off) | 1.44% (10.1 mV), estimate | 1.44% (10.1 mV), estimate |
-| power on the sustained workload | no limit (sign-off reports it) | 79.3 mW at TT, 49.5 mW of it in the SRAMs, estimate | 79.3 mW, 49.5 mW in the SRAMs, estimate |
+| clk_core at 1.12 GHz, functional setup | slack at least 0 in every path group at SS, TT and FF (sign-off) | +23.9 ps at SS, +37.7 ps at TT, +39.9 ps at FF | +25.2 ps at SS, +35.7 ps at TT, +39.2 ps at FF |
+| hold, every mode and corner, 8 ps uncertainty | slack at least 0 (sign-off); the ECO gives every endpoint 8 ps at FF (flow) | functional +36.2, +20.8, +10.6 ps; shift +21.0, +14.4, +8.1 ps (SS, TT, FF) | +32.5, +19.5, +9.0 ps in both modes (SS, TT, FF) |
+| scan shift at 100 MHz | slack at least 0 (sign-off) | setup +859.8 ps at SS | +859.7 ps |
+| skew at the port registers of each clock | 5% of the period, 44.6 ps for clk_core and 500 ps for scan_clk (sign-off) | clk_core 15.6 ps, scan_clk 43.3 ps at SS | clk_core 21.5 ps, scan_clk 50.4 ps at SS |
+| clock slew | 60 ps at TT (sign-off) | 47.1 ps | 38.6 ps |
+| signal slew and capacitance | 320 ps and the libraries' limits (sign-off) | 299.0 ps and 16.7 fF of 23.0 fF at worst | 283.3 ps and 13.7 fF |
+| size | 52,000 cells planned, at most 78,000 at synthesis, buffers and ties aside (sign-off) | 49,904 (54,768 with buffers and ties); 59,972 placed | 50,611 (55,504); 61,069 placed |
+| outline at RTL freeze | at most 22,864 µm² (sign-off goal) | 213.84 × 106.92 µm, 22,863.8 µm² | **214.92 × 107.46 µm, 23,095.3 µm², over** (the flow now holds 213.84 × 106.92 µm) |
+| starting utilization and shape | 53% ± 1.5 points, 2:1 within 2% (check-utilization) | release 1.0's floorplan, 53.57% with taps | 53.48% with taps (52.83% without), 2:1 |
+| port to lane FIFO write | at most 24 clk_core cycles (datapath unit bench) | 21 cycles | 21 cycles on every antenna (datapath unit bench on release 1.2's RTL, CI of 2c7250a) |
+| throughput | 1,000 beats per 1,000 cycles for a 128-beat burst from empty lane FIFOs, no stall at 4 × 245.76 MS/s (sign-off goals from the testbench, whose burst follows a paced stream at one phase) | 1,000; 0 stall cycles | 1,000; 0 |
+| SLVT share | at most 35% of cells (check-slvt) | 11.31% | 10.85% |
+| DAC data to lane clock at the pins | within ±120 ps, each lane, corner and edge (check-lanes, sign-off's lane timing) | -35.0 to -8.2 ps at SS, -12.4 to +0.3 ps at FF; worst margin 85.0 ps | -35.7 to -4.5 ps at SS, -12.4 to +1.6 ps at FF; worst margin 84.3 ps |
+| clk_core skew and insertion | 80 ps and 350 ps (check-clocks) | 59.8 ps and 335.0 ps at SS (44.6 and 214.6 ps at FF) | 61.0 ps and 311.8 ps at SS (40.6 and 200.1 ps at FF) |
+| clk_tx and clk_obs insertion | 350 ps (check-clocks) | 195.8 and 217.6 ps at SS | 199.0 and 233.2 ps at SS |
+| observation capture flops | clock arrival at most 200 ps (check-clocks); the plan gave about 100 to 200 ps | 94.8 to 97.2 ps at SS, 48.9 to 53.8 ps at FF | 99.0 to 101.0 ps at SS, 51.2 to 56.3 ps at FF |
+| clk_cfg against clk_core at the crossings | within 30 ps (check-clocks) | clk_cfg 9.9 ps later at SS, 2.4 ps earlier at FF | 0.0 ps apart at SS, clk_cfg 7.5 ps earlier at FF |
+| static IR drop | 2.5% per rail, fed at the M9 crossings (sign-off) | 1.44% (10.1 mV), estimate | 1.43% (10.0 mV), estimate |
+| power on the sustained workload | no limit (sign-off reports it) | 79.3 mW at TT, 49.5 mW of it in the SRAMs, estimate | 80.0 mW, 49.5 mW in the SRAMs, estimate |
 | routing layers | signals and clocks on M1 to M7 (sign-off) | routed on M2 to M7, no routing or DRC marker that sign-off judges | the same |
-| coverage | 90% of lines and of branches (sign-off) | 99.4% of lines, 99.1% of branches | 99.4%, 99.1% of the patched RTL |
-| ECO size | cells added at most 322, removed 181, moved 1, nets rerouted 1,400 (sign-off goals of dpd_eco1) | no ECO | 288, 181, 1, 1,166 |
-| placed timing | clk_core within about 5% of the period before the tree (specification; a report, `make report-place`) | not measured in r25; -4.4 ps in run r15 | not measured |
+| coverage | 90% of lines and of branches (sign-off) | 99.4% of lines, 99.1% of branches | 98.5% of lines, 98.5% of branches |
+| placed timing | clk_core within about 5% of the period before the tree (specification; a report, `make report-place`) | not measured | not measured (the flow's placement repair ended at +0.06 ps) |
 
 ## DAC lane offsets
 
 The offset is a data bit's arrival at its pin minus its lane clock's, for the
-same clk_tx edge. Each lane at each corner and edge, from check-lanes on run
-r27's routed block of release 1.1 with sign-off's SPEF
-(`doc/lane_offsets_1_1.rst`, generated). Release 1.0's table is
-`doc/lane_offsets.rst`, and no offset moved by more than 0.2 ps.
+same clk_tx edge. Each lane at each corner and edge of release 1.1, the last
+signed-off layout, from check-lanes on run r27's routed block with sign-off's
+SPEF (`doc/lane_offsets_1_1.rst`, generated). Release 1.0's table is
+`doc/lane_offsets.rst`, and no offset moved by more than 0.2 ps. Run r28's
+offsets lie from -35.7 to +1.6 ps, with a worst margin of 84.3 ps. They are
+not committed as a table, since its layout is not a release.
 
 | Lane | Corner | Edge | Earliest (ps) | Latest (ps) | Margin to ±120 ps (ps) |
 |---|---|---|---|---|---|
@@ -246,15 +183,14 @@ sign-off. CI installs pytest. The test command is `make test`.
 
 | Command | What it does |
 |---|---|
-| `make test` | the CI sequence: model tests, unit benches, sign-off's function, coverage and mutants groups, the same function groups of release 1.1, four-state check, flow through global placement with its constraint checks, floorplan and utilization checks, `signoff run --early` on both levels |
+| `make test` | the CI sequence: model tests, unit benches (datapath, lanes, engine and ports), sign-off's function, coverage and mutants groups, four-state check, flow through global placement with its constraint checks, floorplan and utilization checks, `signoff run --early` |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `final`, `gds` | the flow by stage, into `build/flow/results/asap7/dpd/base`; each stage reruns only when its inputs change, and a change to the content of `flow/config.mk`, `flow/synth.mk` or `flow/flow.mk` reruns it from synthesis |
 | `make handoff` | the hand-off views in `build/handoff` (table above) |
-| `make signoff` | everything from the sources to GDS and the hand-off of both releases, `signoff run signoff/dpd.toml --record` and `signoff run signoff/dpd_eco1.toml --record`, and the project's own checks on both layouts |
-| `make eco1-sources`, `eco1-synth`, `eco1-diff`, `eco1-patch`, `eco1-repair`, `eco1-route`, `eco1-final`, `eco1-gds` | release 1.1's ECO by stage, into `build/eco1/src` and `build/flow/results/asap7/dpd/eco1`, from release 1.0's final database |
-| `make eco1-handoff`, `eco1-views-of-record` | release 1.1's hand-off views in `build/handoff-eco1`, and the copy of its LEF and Liberty views into `views/release-1.1` |
-| `make eco1-bench-signoff`, `eco1-early`, `eco1-check-...`, `eco1-scan-sim`, `eco1-latency`, `eco1-lane-table RUN=rNN` | release 1.1's CI groups and the project's checks on its layout and patched RTL (`doc/checks.rst`) |
+| `make views-of-record` | copies the hand-off's LEF and Liberty views into `views/release-1.2`, once the hand-off is shown to come from the layout in the build |
+| `make signoff` | everything from the sources to GDS and the hand-off, `signoff run signoff/dpd.toml --record`, and the project's own checks on the layout and the RTL |
 | `make lane-table RUN=rNN` | writes `doc/lane_offsets.rst` from a run's hand-off |
 | `make check-fourstate`, `check-slvt`, `check-utilization`, `check-clocks`, `check-lanes`, `check-floorplan`, `check-handoff-sdc`, `check-handoff-views`, `scan-sim`, `coverage` | the project's own checks (`doc/checks.rst`) |
+| `RTL_DIR=... EXPECT=fail bash tests/ports/run.sh` | the port bench on another RTL, passing only if every test fails there with its own message (release 1.1's RTL, commit 2e5d498) |
 | `make report-place`, `report-hold`, `report-hold-paths`, `report-wire-layers` | reports: placed timing, hold buffers by mode, by clock pair and path class with area and power, and routed wire by layer |
 | `PLACE_REPAIR=0`, `FLOW_MAX_FANOUT=N` | flow options: the setup repair at placement and the fanout limit of 32 are on by default (run r15) |
 | `ODB=... DIGEST=... openroad -no_init -exit scripts/odb_digest.tcl` | a digest of a database's cells, places, connections, guides and wires, to compare two builds by content |
@@ -268,10 +204,10 @@ ECO (`make eco`) swaps thresholds for the setup endpoints under 25 ps and puts
 the DAC data chains in LVT, then swaps cells to RVT on each hold endpoint under
 8 ps at FF in sign-off's two modes, one corner a session, without new wires.
 
-The RTL is frozen. `rtl/` has not changed in content since commit f9aee57,
-and release 1.1's change stands in `eco/` as a patch that make applies to a
-copy. A further change needs a reason from a report, a review or a failing
-test, and comes as an ECO of its own.
+`rtl/` holds release 1.2's RTL. It changed from release 1.1 only in commit
+e839691, which mends the six faults above, and release 1.1's change from
+release 1.0 came in with commit 2e5d498. A further change needs a reason from
+a report, a review or a failing test.
 
 ## Documents
 
@@ -282,7 +218,7 @@ test, and comes as an ECO of its own.
   outcome wherever requests meet.
 - `doc/integration.rst`: what the chip team must provide and expect.
 - `doc/lane_offsets.rst`, `doc/lane_offsets_1_1.rst`: the DAC lane offsets of
-  each release run (generated).
+  the release runs of 1.0 and 1.1 (generated).
 - `doc/design_review.rst`: the review findings and the test or run that
   covers each.
 - `doc/checks.rst`: the project's own checks and the time of CI.
