@@ -107,9 +107,31 @@ Detailed routing took 147 minutes against run r25's 56. Its first pass left
 cause of the slower routing was not traced, and global routing had no
 overflow.
 
-What was not checked: the project's own checks on this layout are listed in
-the run's log, and their figures that the README gives come from it (clocks,
-lanes, SLVT, utilization, scan shift, hold reports, hand-off read-backs,
-four-state, latency, coverage). The hand-off views of r28 are not views of
-record, since its outline is not the specification's. The run was not
-repeated.
+The project's own checks on the layout::
+
+   === clocks: passed in 226 s
+   check-clocks: slow: clk_core    6332    250.7    284.4    311.8     61.0      214.2       30
+   check-clocks: slow: observation capture flops: 99.0 to 101.0 ps (late arrivals at 16 flops)
+   === lanes: passed in 228 s        (-35.7 to -4.5 ps at SS, -12.4 to +1.6 ps at FF, worst margin 84.3 ps)
+   === slvt: passed in 4 s           (SLVT share 10.85% of cells)
+   === utilization: passed in 2 s    (53.48% with taps, 52.83% without)
+   === floorplan: passed in 13 s     (the check of 317dd3d, before its die area limit)
+   === scan: passed in 497 s         (8 chains)
+   report-hold: build/flow/results/asap7/dpd/base/6_final.odb: 2554 hold buffers
+   === handoff-sdc: passed in 125 s
+   === handoff-views: FAILED in 110 s
+   check-handoff-views: slow: cfr_ready setup slack +282.30 ps in the view, +278.90 ps flat, limit 3.0 ps
+   === fourstate: passed in 48 s
+   === latency: passed in 279 s
+   === coverage: passed in 189 s
+   failed steps: signoff handoff-views
+   signoff steps: 12 passed, 2 failed
+
+``make signoff`` ended at 08:55:22, 305 minutes after it started.
+
+check-handoff-views fails on one port: the slow Liberty view gives cfr_ready
+3.4 ps more setup slack than flat timing of the block, over the check's
+tolerance of 3.0 ps, where every other port lies within it. Its cause was not
+traced, and ``signoff/pending`` lists it with its figure. The hand-off views
+of r28 are not views of record, since its outline is not the
+specification's. The run was not repeated.

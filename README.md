@@ -93,6 +93,12 @@ gate-level simulation, coverage and mutants).
 What is open or thin:
 
 - The outline of r28 (above), and so every hand-off view of release 1.2.
+- check-handoff-views fails on r28: the slow Liberty view gives cfr_ready
+  3.4 ps more setup slack than flat timing, over the check's 3.0 ps. Every
+  other own check that finished on r28 passed (clocks, lanes, SLVT,
+  utilization, floorplan, scan shift, hold reports, hand-off SDC,
+  four-state, latency, coverage: 12 of 14 steps of `make signoff` passed).
+  `signoff/pending` lists both misses.
 - The clock trees route on the platform's layers, trunks from M4 up, and not
   on M5 to M7 with a double-width trunk rule as planned. Run r19b found that
   the plan's layers take the tracks over the SRAMs, which block M1 to M4.
