@@ -291,7 +291,7 @@ Every fix below is in rtl/ and stated in the interface. The port bench is
      - A START accepted at edge r-1 starts its pass after the registers entered reset, so a failure on the reset's rising edge would have let it capture with the reset's BYPASS and taps and swap.
      - high
      - The failure is level-sensitive: a pass in step 1 or 2 at any clk_core edge while the registers are in reset fails, so that pass ends at once with FAIL_CFG_RESET. The interface says so in section "Resets".
-     - Not tested: no bench drives a START accepted at edge r-1.
+     - Port bench start_cfg_reset (START 1 to 3 edges before r on every antenna, and at edge r). A failure taken only at the first clk_core edge of the reset fails its points at r-1.
    * - X13
      - rst_core_n reaching the register block at the edge where it would take up a pass that outlived rst_cfg_n: the pass was neither taken up nor reported.
      - medium

@@ -764,6 +764,7 @@ module ports_tb;
       "busy_step": test_busy_step();
       "pass_settings": test_pass_settings();
       "pass_cfg_reset": test_pass_cfg_reset();
+      "start_cfg_reset": test_start_cfg_reset();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 

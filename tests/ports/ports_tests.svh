@@ -971,3 +971,97 @@
       #100.0;
     end
   endtask
+
+  // One START whose handshakes complete lead edges before edge r (0: at edge r)
+  task automatic start_reset_point(int lead, int antenna);
+    logic [31:0] learn_status;
+    logic [31:0] first_read;
+    logic [31:0] status;
+    logic [31:0] tables_before;
+    logic [31:0] tables_after;
+    logic [1:0] response;
+    bit answered;
+    bit done;
+    real handshake_before;
+    real asserted;
+    int measured;
+    string what;
+    what = lead == 0 ? $sformatf("START at edge r on antenna %0d", antenna)
+                     : $sformatf("START at edge r-%0d on antenna %0d", lead, antenna);
+    clear_status();
+    reg_read(REG_TABLE_STATUS, tables_before);
+    reg_read(REG_LEARN_STATUS, learn_status);
+    if (learn_status[0]) fail($sformatf("bench: %s: a pass is still busy before the START (LEARN_STATUS %08h)", what, learn_status));
+
+    // Launch the START and place rst_cfg_n against its handshakes
+    obs_antenna = antenna;
+    handshake_before = write_handshake_time;
+    done = 0;
+    fork
+      begin
+        axi_write(REG_LEARN_CONTROL, START | 32'(antenna), response, answered);
+        done = 1;
+      end
+    join_none
+    if (lead == 0) begin
+      // AWREADY and WREADY are up, so the handshakes complete at the edge after AWVALID rises
+      @(posedge axi_awvalid);
+      #(0.09 * cfg_period);
+    end else begin
+      @(write_handshake);
+      repeat (lead - 1) @(posedge clk_cfg);
+      #(0.15 * cfg_period);
+    end
+    asserted = $realtime;
+    rst_cfg_n = 0;
+    #40.0;
+    rst_cfg_n = 1;
+    wait (done);
+    measured = int'($floor((asserted - write_handshake_time) / cfg_period)) + 1;
+    if (write_handshake_time == handshake_before || measured != lead) begin
+      fail($sformatf("bench: %s: the handshakes completed %0d edges before edge r", what, measured));
+      return;
+    end
+    repeat (4) @(posedge clk_cfg);
+
+    // Read the end, then let BUSY fall
+    reg_read(REG_LEARN_STATUS, first_read);
+    learn_status = first_read;
+    if (learn_status[0]) wait_idle(learn_status, 60000.0, what);
+    reg_read(REG_STATUS, status);
+    reg_read(REG_TABLE_STATUS, tables_after);
+    note($sformatf("%s: B response %s, first LEARN_STATUS %08h, then LEARN_STATUS %08h, STATUS %08h, TABLE_STATUS %08h to %08h",
+                   what, answered ? "given" : "not given", first_read, learn_status, status, tables_before, tables_after));
+
+    // A START at edge r changes nothing
+    if (lead == 0) begin
+      if (status[PASS_DONE] || status[PASS_FAILED] || first_read !== 0)
+        fail($sformatf("%s took effect: LEARN_STATUS %08h, STATUS %08h, expected their reset values", what, first_read, status));
+      if (tables_after !== tables_before)
+        fail($sformatf("%s: TABLE_STATUS %08h to %08h, expected no swap", what, tables_before, tables_after));
+      return;
+    end
+
+    // A START before edge r starts a pass that the reset fails at once
+    if (first_read[0])
+      fail($sformatf("%s: LEARN_STATUS %08h still busy after the reset, expected the pass to have ended at once", what, first_read));
+    if (!status[PASS_DONE] && !status[PASS_FAILED])
+      fail($sformatf("%s was dropped: STATUS %08h shows no end after the reset (LEARN_STATUS %08h)", what, status, learn_status));
+    else if (!status[PASS_FAILED] || status[PASS_DONE] || learn_status[14:8] != 7'h40 || int'(learn_status[5:4]) != antenna)
+      fail($sformatf("%s: STATUS %08h and LEARN_STATUS %08h, expected PASS_FAILED with FAIL_CFG_RESET alone on antenna %0d",
+                     what, status, learn_status, antenna));
+    if (tables_after !== tables_before)
+      fail($sformatf("%s: TABLE_STATUS %08h to %08h, the START before r swapped", what, tables_before, tables_after));
+  endtask
+
+  // A START just before rst_cfg_n starts a pass that the reset fails
+  task automatic test_start_cfg_reset();
+    int leads [10] = '{1, 1, 1, 1, 2, 2, 3, 3, 0, 0};
+    int antennas [10] = '{1, 2, 3, 0, 1, 2, 3, 0, 1, 2};
+    pass_setup();
+    foreach (leads[n]) begin
+      start_reset_point(leads[n], antennas[n]);
+      reg_write(REG_OBS_DELAY, OBS_DELAY_MATCH);
+      #100.0;
+    end
+  endtask

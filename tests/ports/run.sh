@@ -20,8 +20,9 @@ declare -A reason=(
   [busy_step]="BUSY and STEP disagree"
   [pass_settings]="observation capture is"
   [pass_cfg_reset]="expected PASS_FAILED with FAIL_CFG_RESET"
+  [start_cfg_reset]="the START before r swapped"
 )
-order=(lane_reset window_core_reset pass_antenna pass_end_report report_boundary busy_step pass_settings pass_cfg_reset)
+order=(lane_reset window_core_reset pass_antenna pass_end_report report_boundary busy_step pass_settings pass_cfg_reset start_cfg_reset)
 tests=(${TESTS:-${order[@]}})
 
 case "$expect" in

@@ -110,8 +110,7 @@ What is open or thin:
 - The port bench's checks that were never seen to fail on a bad input, and
   its limits, are listed in `tests/ports/README.rst`. window_core_reset
   accepts OKAY whenever the entry holds the new value, so it does not catch a
-  write carried out after the reset. No bench drives a START accepted at edge
-  r-1 of rst_cfg_n (design review X12).
+  write carried out after the reset.
 - Run r28's detailed routing took 144 minutes against release 1.0's 56, from
   18,556 violations after the first pass. Its cause was not traced.
 - The SRAMs' views are typical-only, so every timing, power and IR-drop
