@@ -198,13 +198,20 @@ the same clocks, a delay of zero at every port against its clock (both edges
 for the DAC lanes and obs_data) and a 10 fF load. The flat block is timed
 without derates, because the view holds none. Each port's worst setup and
 hold slack must agree within 0.5 ps at the inputs and 3 ps at the outputs
-(clock-to-output, where the view interpolates its load table), and each
-clock's insertion range in the view within 0.5 ps of the flat block's
-registers. A slack on one side only is a missing arc and fails. The hold of
+(clock-to-output), and each clock's insertion range in the view within 0.5 ps
+of the flat block's registers. A slack on one side only is a missing arc and fails. The hold of
 an output is printed beside the flat one but not judged, because a view has
 one clock-to-output delay per arc. The per-port figures are written to
 ``build/checks/handoff_views/ports_CORNER.txt``, with the flat block's setup
 under sign-off's derates beside them.
+
+Note that the view carries the wire between an output's last cell and its
+pin as pin capacitance only, without its resistance, so an output whose
+buffer stands far from its pin reads early in the view. On run r28, the
+buffer of cfr_ready stood 22 µm from its pin. Flat timing gave that wire
+10.2 ps at SS with the 10 fF load, and the view read 3.4 ps more slack, over
+the 3 ps tolerance (``sta`` on r28's hand-off views, ``report_checks`` to
+cfr_ready in both sessions).
 
 Parasitics
 ----------

@@ -131,7 +131,22 @@ The project's own checks on the layout::
 
 check-handoff-views fails on one port: the slow Liberty view gives cfr_ready
 3.4 ps more setup slack than flat timing of the block, over the check's
-tolerance of 3.0 ps, where every other port lies within it. Its cause was not
-traced, and ``signoff/pending`` lists it with its figure. The hand-off views
+tolerance of 3.0 ps, where every other port lies within it.
+``signoff/pending`` lists it with its figure. The hand-off views
 of r28 are not views of record, since its outline is not the
 specification's. The run was not repeated.
+
+The cause was traced afterwards in ``sta`` on r28's hand-off views, with
+``report_checks`` to cfr_ready in the flat and the view session at SS. The
+port's buffer (output174, BUFx2) stands 22 µm above its pin on the south
+edge. Flat, the buffer drives 13.52 fF (the 10 fF load and 3.52 fF of wire)
+and the wire adds 10.2 ps to the pin. The view holds 3.52 fF as the pin's
+capacitance and has no resistance for the wire, so it reads the arc at
+13.52 fF without the wire delay::
+
+   flat   output174/Y  13.52 fF  slew 91.2  59.93  603.78 ^   cfr_ready  10.18  613.96 ^   slack 278.90
+   view   u_dpd/cfr_ready  13.52 fF  slew 83.0  610.56 ^                                   slack 282.30
+
+The flow does not hold the output buffers at their pins. The next largest
+distances on r28 were 17.0 µm (axi_awready, 2.2 ps view minus flat) and
+9.5 µm (a DAC data pin).

@@ -94,7 +94,9 @@ What is open or thin:
 
 - The outline of r28 (above), and so every hand-off view of release 1.2.
 - check-handoff-views fails on r28: the slow Liberty view gives cfr_ready
-  3.4 ps more setup slack than flat timing, over the check's 3.0 ps. Every
+  3.4 ps more setup slack than flat timing, over the check's 3.0 ps, because
+  the view keeps the 22 µm wire from its buffer to its pin as capacitance
+  without resistance (`doc/checks.rst`). Every
   other own check on r28 passed (clocks, lanes, SLVT,
   utilization, floorplan, scan shift, hold reports, hand-off SDC,
   four-state, latency, coverage: 12 of 14 steps of `make signoff` passed).
