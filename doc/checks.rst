@@ -409,6 +409,11 @@ ECO, and the units step now also builds and runs the port bench
 (``tests/ports``), about 50 s on an idle machine and about five minutes under
 that load. The flow step took 1160 s against 447 s before, for the same load.
 
+On c750b01, ``.ci/run`` with an empty HOME on a clean checkout took
+2,601 s while run r29's detailed routing held eight cores: model 5 s, units
+990 s (nine port bench tests), signoff-function 283 s, fourstate 62 s, flow
+1,104 s, floorplan-check 5 s, utilization 1 s and early 146 s.
+
 The step eco1-signoff-function came after e303c9b. It applies the patches in
 ``eco/`` to copies of the sources (``make eco1-sources``) and runs sign-off's
 lock, design and bench groups of release 1.1 (``signoff run

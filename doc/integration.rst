@@ -4,24 +4,23 @@ Dianthus-DPD integration notes
 Dianthus-DPD is a hard block, ``dpd``, in ASAP7. The chip places eight of
 them, one for each four-element panel column, each with its south edge against
 the digital edge of its converter macro. The block is 213.84 × 106.92 µm with
-the long edge south, and its core lies 1.08 µm inside every edge (run r24).
-The ports, their timing and the registers are given in "Dianthus-DPD
-interface", and the design behind them in "Dianthus-DPD specification".
-Release 1.0 is run r25, a clean build of commit c746560 that rebuilt run r24's
-layout byte for byte, with its scan chains stitched in clock leaf order. Every
-figure below that names run r24 holds for r25 as well, and comes from that
-layout unless another run is named. Release 1.1 is a functional ECO on that
-layout, with its own hand-off views (section "Hand-off views").
+the long edge south, and its core lies 1.08 µm inside every edge (run r29's
+final database). The ports, their timing and the registers are given in
+"Dianthus-DPD interface", and the design behind them in "Dianthus-DPD
+specification". Release 1.2 is run r29, ``make signoff NUM_CORES=8`` in a
+clean clone of commit d871ecf, which built the block from its sources with the
+scan chains stitched in clock leaf order. Every figure below comes from run
+r29's layout unless another run is named.
 
 Release 1.2 mends six faults that release 1.1 showed at its ports, and it is
-built as a new layout from the sources. Its first layout, run r28, is not
-signed off, because its floorplan took an outline one row pair larger than the
-specification's (214.92 × 107.46 µm, so every pin moved by up to 1 µm). The
-flow now holds the outline of RTL freeze, from which its floorplan script
-places the pins as in release 1.1 (clk_core at x 133.740 µm, for example, on
-r28's netlist). Until a run of release 1.2 is signed off, the figures
-and hand-off views in these notes are release 1.1's. What the converter and
-software see changes as "Dianthus-DPD interface" states it:
+built as a new layout from the sources, not as an ECO. It is signed off on
+run r29: ``signoff run signoff/dpd.toml --release`` on r29's build ends in
+SIGNOFF PASS. Run r28, the first layout of release 1.2, was not signed off
+because its floorplan took an outline one row pair larger than the
+specification's. The flow now holds the outline of RTL freeze, so run r29
+has release 1.1's outline, pins and supply straps (section "Hand-off views").
+What the converter and software see changes as "Dianthus-DPD interface"
+states it:
 
 * After rst_tx_n, each lane stops after a whole sample. The launch flops reset
   at the first even clk_tx edge after the edge at which the block first
@@ -52,7 +51,7 @@ the CFR stream connect by abutment or by short straight wires. The AXI4-Lite
 ports, irq, clk_cfg, scan_clk, the resets and the test ports are 139 pins on
 the west edge, below the SRAM row. clk_core is the only pin on the north edge.
 Each pin is a 24 × 84 nm rectangle at the die edge. The table gives the pins of
-run r24 from its LEF, with the centres measured from the south-west corner.
+run r29 from its LEF, with the centres measured from the south-west corner.
 Pins in a group stand 1.152 µm apart on the south edge and 0.384 to 0.432 µm
 apart on the west edge.
 
@@ -126,7 +125,7 @@ apart on the west edge.
      - axi_awvalid, axi_awready, axi_awaddr[15] to axi_awaddr[0]
      - y 53.100 to 59.820
 
-The block routes its signals on M2 to M7, and run r24 has no wire above M7.
+The block routes its signals on M2 to M7, and run r29 has no wire above M7.
 Its power grid uses M1 and M2 followpins, M5 and M6 straps and an M7 and M8
 mesh. The LEF obstructs M1 to M8 over the block, so your routes across it run
 on M9, beside the supply straps that feed it.
@@ -139,30 +138,46 @@ Clocks
 
    * - Clock
      - What the chip must deliver
-     - Mean arrival at the block's registers, SS and FF (r24, sign-off)
+     - Mean arrival at the block's registers, SS and FF (r29)
+     - Skew at the registers, SS and FF (r29)
    * - clk_core
      - 1.12 GHz from the SoC PLL, at the north pin
-     - 273.9 ps, 175.4 ps
+     - 278.7 ps, 178.2 ps
+     - 62.4 ps (estimate), 50.3 ps
    * - clk_cfg
      - 560 MHz from the same PLL, with its rising edges aligned at the pins with every second clk_core rising edge
-     - 283.4 ps, 174.7 ps
+     - 276.5 ps, 170.5 ps
+     - 15.1 ps, 12.0 ps
    * - clk_tx
      - 491.52 MHz from the converter PLL, asynchronous to clk_core
-     - 158.5 ps, 100.7 ps
+     - 177.8 ps, 112.2 ps
+     - 29.9 ps, 17.8 ps
    * - clk_obs
      - 491.52 MHz, forwarded by the observation ADC with its data, asynchronous to every other clock in phase but with the frequency of clk_tx, from the same reference. The offset search takes one offset for a whole capture, so a clock that drifts against clk_tx lets a pass learn from pairs that slip by a sample inside the capture.
-     - 189.3 ps, 122.5 ps
+     - 207.8 ps, 132.3 ps
+     - 123.2 ps, 94.5 ps
    * - scan_clk
      - 100 MHz from the tester, used only while test_mode is 1
-     - 313.5 ps, 201.3 ps in shift mode
+     - 323.8 ps, 207.7 ps in shift mode
+     -
+
+``make check-clocks`` measured the four functional clocks at every register
+that each of them reaches, with sign-off's SPEF. clk_core's figures include
+its ten SRAM clock pins, whose arrivals rest on the SRAMs' typical views. At SS
+the latest clk_core arrival is at one of them (317.2 ps), so the skew there is
+an estimate, and the registers alone span 54.3 ps. The skew of clk_obs
+includes its 16 observation capture flops, which hang on an early branch of
+their own (96.3 to 98.8 ps at SS, 48.7 to 54.1 ps at FF). check-clocks does
+not time scan_clk, so scan_clk's figure is the arrival from which the
+shift-mode hand-off SDC counts its budgets.
 
 clk_cfg and clk_core are timed together inside the block at their fixed 1:2
 phase, without a synchronizer. Any offset between the two at the pins adds
 directly to the skew of every path between them, so you must deliver them
 phase-aligned and time them as related clocks, never as asynchronous ones. The
 block builds clk_cfg's tree to clk_core's arrival at the registers between the
-two domains within 30 ps. In run r24 clk_cfg arrives there 9.4 ps later than
-clk_core at SS and 2.9 ps earlier at FF (``make check-clocks``).
+two domains within 30 ps. In run r29 clk_cfg arrives there 7.8 ps later than
+clk_core at SS and 2.3 ps earlier at FF (``make check-clocks``).
 
 clk_tx and clk_obs are asynchronous to every other clock. The block bounds
 each crossing to or from them with a ``set_max_delay
@@ -183,12 +198,10 @@ master, following both edges, for example::
       -master_clock clk_tx -edges {1 2 3} [get_pins u_dpd/dac0_clk]
 
 The block keeps each data bit within ±120 ps of its lane clock at its pins on
-both edges. In run r24 the offsets are -34.8 to -8.2 ps at SS and -12.4 to
-+0.3 ps at FF. The table gives the earliest and latest offset over each
-lane's eight bits and the margin to ±120 ps, as ``make check-lanes`` measured
-them with sign-off's SPEF. The same table is ``lane_offsets.rst`` in the
-hand-off, and run r25's is kept as "DAC lane offsets at the pins"
-(``doc/lane_offsets.rst``, generated).
+both edges. In run r29 the offsets are -37.3 to +3.8 ps at SS and -12.4 to
++5.2 ps at FF. The table gives the earliest and latest offset over each lane's
+eight bits and the margin to ±120 ps, as ``make check-lanes`` measured them
+with sign-off's SPEF. The same table is ``lane_offsets.rst`` in the hand-off.
 
 .. list-table::
    :header-rows: 1
@@ -201,55 +214,55 @@ hand-off, and run r25's is kept as "DAC lane offsets at the pins"
      - Margin (ps)
    * - 0
      - SS
-     - -29.6 to -10.2
-     - 90.4
-     - -34.8 to -20.0
-     - 85.2
+     - -26.2 to -6.9
+     - 93.8
+     - -35.9 to -21.1
+     - 84.1
    * - 0
      - FF
-     - -12.4 to -1.0
+     - -10.3 to +0.3
+     - 109.7
+     - -10.1 to -5.6
+     - 109.9
+   * - 1
+     - SS
+     - -30.9 to -7.6
+     - 89.1
+     - -33.8 to -17.6
+     - 86.2
+   * - 1
+     - FF
+     - -12.4 to +0.2
      - 107.6
-     - -9.9 to -5.0
-     - 110.1
-   * - 1
-     - SS
-     - -27.9 to -8.2
-     - 92.1
-     - -31.5 to -18.9
-     - 88.5
-   * - 1
-     - FF
-     - -11.0 to +0.3
-     - 109.0
-     - -7.5 to -3.9
-     - 112.5
+     - -8.8 to -3.7
+     - 111.2
    * - 2
      - SS
-     - -26.8 to -10.5
-     - 93.2
-     - -32.0 to -17.3
-     - 88.0
+     - -29.4 to -14.1
+     - 90.6
+     - -34.0 to -21.6
+     - 86.0
    * - 2
      - FF
-     - -10.4 to -0.6
-     - 109.6
-     - -8.0 to -3.0
-     - 112.0
+     - -12.1 to -2.8
+     - 107.9
+     - -9.1 to -5.7
+     - 110.9
    * - 3
      - SS
-     - -29.8 to -14.4
-     - 90.2
-     - -32.2 to -19.0
-     - 87.8
+     - -26.2 to +3.8
+     - 93.8
+     - -37.3 to -23.1
+     - 82.7
    * - 3
      - FF
-     - -11.8 to -3.1
-     - 108.2
-     - -8.4 to -4.7
-     - 111.6
+     - -10.2 to +5.2
+     - 109.8
+     - -10.0 to -5.9
+     - 110.0
 
-The smallest margin is 85.2 ps, on lane 0 at SS on the falling edge
-(dac0_data[0]). The converter delays the lane clock by a quarter period
+The smallest margin is 82.7 ps, on lane 3 at SS on the falling edge
+(dac3_data[0]). The converter delays the lane clock by a quarter period
 (509 ps) to sample in the middle of each 1,017 ps bit, so your wires and the
 converter's setup and hold share the remaining 389 ps either side. The
 Liberty views give dacN_clk and dacN_data arcs from clk_tx but carry no
@@ -262,11 +275,14 @@ comes out of the ADC's window.
 
 Apart from the two lanes, the budgets count from the mean arrival of the
 port's clock at the block's registers (table above), not from the clock pin.
-Every port assumes a BUFx4 driver and a 10 fF load. The slack column is the
-block's own in run r24. It comes from the hand-off SDC read back with the
-netlist and SPEF, which agrees with the project's constraints within 0.001 ps
-at every port and with sign-off's worst slacks exactly (``make
-check-handoff-sdc``).
+Each hand-off SDC file gives that arrival of its corner as a number in its
+port delays, taken at the register whose clock arrives nearest the mean and
+within 1.5 ps of the table's figure. Every port assumes a BUFx4 driver and a
+10 fF load. The slack column is the block's own in run r29. It comes from the
+hand-off SDC read back with the netlist and SPEF, which agrees with the
+project's constraints within 0.002 ps at every port and with sign-off's worst
+slacks within 0.001 ps (``make check-handoff-sdc``). No port's worst path
+runs through an SRAM.
 
 .. list-table::
    :header-rows: 1
@@ -274,54 +290,54 @@ check-handoff-sdc``).
    * - Ports
      - Clock
      - Budget in the block's constraints
-     - Worst setup and hold slack in the block (r24)
+     - Worst setup and hold slack in the block (r29)
    * - cfr_valid, cfr_data, cfr_antenna
      - clk_core
      - input delay 0 to 430 ps
-     - +31.0 ps at SS, +27.6 ps at FF
+     - +96.6 ps at SS, +17.1 ps at FF
    * - cfr_ready
      - clk_core
      - output delay 0 to 430 ps
-     - +48.9 ps at SS, +73.2 ps at FF
+     - +151.2 ps at SS, +64.7 ps at FF
    * - AXI inputs
      - clk_cfg
      - input delay 0 to 800 ps
-     - +296.9 ps at SS, +41.9 ps at FF
+     - +446.1 ps at SS, +23.6 ps at FF
    * - AXI outputs, irq
      - clk_cfg
      - output delay 0 to 800 ps
-     - +443.9 ps at SS, +50.6 ps at FF
+     - +360.5 ps at SS, +51.2 ps at FF
    * - rst_tx_n
      - clk_tx
      - input delay 0 to 800 ps
-     - +948.2 ps at SS, +37.2 ps at FF
+     - +996.1 ps at SS, +29.0 ps at FF
    * - rst_obs_n
      - clk_obs
      - input delay 0 to 800 ps
-     - +972.2 ps at SS, +36.1 ps at FF
+     - +1,002.1 ps at SS, +23.6 ps at FF
    * - scan_in[N], in functional mode
      - clock of chain N
      - input delay 0 to 200 ps
-     - +432.2 ps at SS, +22.3 ps at FF
+     - +452.6 ps at SS, +11.1 ps at FF
    * - scan_out[N], in functional mode
      - clock of chain N
      - output delay 0 to 200 ps
-     - +356.9 ps at SS, +77.2 ps at FF
+     - +376.0 ps at SS, +71.7 ps at FF
    * - dacN_data
      - clk_laneN at the pins, both edges
      - output delay -120 ps (max) and +120 ps (min)
-     - +34.9 ps and +47.9 ps at SS
+     - +24.9 ps and +44.5 ps at SS
    * - obs_data
      - clk_obs at the pins, both edges
      - input delay 350 ps (min) and 667.3 ps (max)
-     - +301.7 ps at FF, +248.6 ps at SS
+     - +300.0 ps at FF, +247.7 ps at SS
    * - rst_core_n, rst_cfg_n
      - asynchronous
      - at most 892.857 ps to the synchronizer, no hold check
      -
 
-The CFR budgets leave the block little setup slack, so your source and its
-wires must meet 430 ps at SS.
+Your CFR source and its wires must meet 430 ps at SS, because the block's own
+paths from and to the CFR ports take the rest of the clk_core cycle.
 
 CFR source
 ----------
@@ -388,11 +404,12 @@ Power
 -----
 
 VDD and VSS are pins on M8, ten horizontal straps for each rail, 1.6 µm wide
-at a pitch of 10.8 µm, running from x = 1.08 to 212.76 µm. The VSS straps are
-centred at y = 3.78 µm plus multiples of 10.8 µm, and the VDD straps at
-y = 6.98 µm plus multiples of 10.8 µm. Feed them from M9 straps that cross the
-M8 pins at a pitch no wider than 40 µm for each rail. The block's IR analysis
-(the power sources of ``signoff/dpd.toml``) feeds only at these crossings.
+at a pitch of 10.8 µm, running from x = 1.08 to 212.76 µm (run r29's LEF). The
+VSS straps are centred at y = 3.78 µm plus multiples of 10.8 µm, and the VDD
+straps at y = 6.98 µm plus multiples of 10.8 µm. Feed them from M9 straps that
+cross the M8 pins at a pitch no wider than 40 µm for each rail. The block's IR
+analysis (the power sources of ``signoff/dpd.toml``) feeds only at these
+crossings.
 
 .. list-table::
    :header-rows: 1
@@ -410,23 +427,25 @@ M8 pins at a pitch no wider than 40 µm for each rail. The block's IR analysis
 The static drop limit of 2.5% per rail covers the block's own grid from the M8
 pins down. Drops at the levels of the hierarchy add, so this is the block's
 share, and your M9 grid and feeds need a budget of their own. Sign-off
-measured 1.44% (10.1 mV) on VSS and 1.33% (9.28 mV) on VDD in run r24 (1.45%
-on VSS in run r22). The figure is an estimate. Its loads are sign-off's power
-on the sustained workload at TT, 79.3 mW in all (run r24, estimate). Of that,
-49.5 mW is in the SRAMs from their typical views, 4.65 mW for each 256x32 and
-6.14 mW for each 256x64, which is more than the specification's assumed
-1.5 mW and 3 mW. If your straps stand elsewhere or wider apart, the figure
-does not hold.
+measured 1.46% (10.2 mV) on VSS and 1.33% (9.3 mV) on VDD in run r29. The
+figure is an estimate. Its loads are sign-off's power on the sustained
+workload at TT, 79.9 mW in all (run r29, estimate). Of that, 49.5 mW is in the
+SRAMs. Each 256x32 counts 3.15 mW from its typical view and the 1.5 mW that
+the specification assumes for it, and each 256x64 counts 3.14 mW and 3 mW. If
+your straps stand elsewhere or wider apart, the figure does not hold.
 
 Hold margin at the top
 ----------------------
 
 The routed block's ECO gives every endpoint at least 8 ps of hold at FF in
-sign-off's constraints of both modes, because hold inside a block can read 4
-to 6 ps worse in flat timing at a top than in the block alone. Run r24 ends
-with +10.6 ps of hold at FF in functional mode and +9.6 ps in shift mode, so a
-flat run that reads 4 to 6 ps worse still leaves +3.6 ps or more. Functional
-setup at SS ends at +23.9 ps in the same run. Both figures count from the
+sign-off's constraints of both modes, timed with its own extraction, because
+hold inside a block can read 4 to 6 ps worse in flat timing at a top than in
+the block alone. In run r29 it swapped one cell for a functional endpoint at
+7.8 ps, and then found no endpoint under 8 ps. Sign-off's own extraction
+gives +9.2 ps of hold at FF in functional mode and +7.9 ps in shift mode, the
+latter from scan_in[4] into a lane FIFO flop. A flat run that reads 4 to 6 ps
+worse therefore still leaves +1.9 ps or more. Functional setup at SS ends at
++24.9 ps in the same run, at dac3_data[0]. These figures count from the
 block's clock pins, so skew that your clock tree adds between clk_core and
 clk_cfg comes on top.
 
@@ -452,39 +471,39 @@ supported.
      - scan_out
    * - 0 to 3
      - clk_core
-     - 1,252
+     - 1,256
      - 0
      - true
    * - 4
      - clk_core
-     - 1,253
+     - 1,257
      - 0
      - inverted
    * - 5
      - clk_cfg
-     - 301
+     - 309
      - 0
      - inverted
    * - 6
      - clk_tx
-     - 361
+     - 362
      - 36
-     - inverted
+     - true
    * - 7
      - clk_obs
      - 370
      - 8
      - true
 
-The table is the trace of run r24's final netlist, which is the hand-off's
-``dpd.v``, 7,293 scan flops in all.
-Each scan flop has only an inverting output, so a chain inverts at every flop
-and one of odd length returns its pattern inverted. The falling-edge flops
-stand at the head of their chains, so every flop takes one bit per scan_clk
-cycle, and a full load takes 1,253 cycles (12.53 µs at 100 MHz). The 64 first
-stages of the synchronizers are plain flops on no chain. In run r24 ``make
-scan-sim`` shifted a pattern through every chain of the final netlist, and each
-returned it after exactly its length ("Scan shift simulation").
+The table is the trace of run r29's final netlist, which is the hand-off's
+``dpd.v``, 7,322 scan flops in all. Each scan flop has only an inverting
+output, so a chain inverts at every flop and one of odd length returns its
+pattern inverted. The falling-edge flops stand at the head of their chains, so
+every flop takes one bit per scan_clk cycle, and a full load takes 1,257
+cycles (12.57 µs at 100 MHz). The 64 first stages of the synchronizers are
+plain flops on no chain. In run r29 ``make scan-sim`` shifted a pattern through
+every chain of the final netlist, and each returned it after exactly its
+length ("Scan shift simulation").
 
 SRAM views
 ----------
@@ -511,27 +530,33 @@ netlist, SPEF and timing views belong to it.
      - Views of record
      - Run and commit
    * - 1.0
-     - ``build/flow/results/asap7/dpd/base/6_final.odb``
+     - ``build/flow/results/asap7/dpd/base/6_final.odb`` at commit c746560
      - ``build/handoff``, ``make handoff``
      - none
      - r25, c746560
    * - 1.1
-     - ``build/flow/results/asap7/dpd/eco1/6_final.odb``, the ECO on release 1.0's routed block
+     - ``build/flow/results/asap7/dpd/eco1/6_final.odb`` at commit b65f388, the ECO on release 1.0's routed block
      - ``build/handoff-eco1``, ``make eco1-handoff``
      - ``dpd.lef``, ``dpd_slow.lib`` and ``dpd_fast.lib`` in ``views/release-1.1``
      - r27, b65f388
+   * - 1.2
+     - ``build/flow/results/asap7/dpd/base/6_final.odb``
+     - ``build/handoff``, ``make handoff``
+     - ``dpd.lef``, ``dpd_slow.lib`` and ``dpd_fast.lib`` in ``views/release-1.2``
+     - r29, d871ecf
 
 ``make handoff`` from a clean checkout builds the block through GDS and writes
-release 1.0's files into ``build/handoff``. ``make signoff`` rebuilds them the
-same way and then runs sign-off and the project's checks. Release 1.0 is run r25,
-``make signoff NUM_CORES=8`` from a clean checkout of commit c746560, in
-which ``make check-lanes``, ``check-handoff-sdc`` and ``check-handoff-views``
-passed on the files below. Its LEF, Liberty views, netlist and SDC files are
-the same files as those that ``make handoff`` of c746560 wrote on a copy of
-run r24's build, and its GDS matches apart from its dates. Run r24's own
-hand-off, of commit 08f687b, copied the project constraints and wrote the
-Liberty views without parasitics. The flow repeated itself byte for byte at
-eight threads (runs r20, r22 and r25), and no other thread count was tried.
+release 1.2's files into ``build/handoff``. ``make signoff`` builds them the
+same way and then runs sign-off and the project's checks. In run r29 every
+project check passed on the files below, including ``make check-lanes``,
+``check-handoff-sdc`` and ``check-handoff-views``, and sign-off passed.
+``make views-of-record`` copies the LEF and both Liberty
+views of a hand-off into ``views/release-1.2`` once it has checked that the
+hand-off was written from the layout in the build, and the views there are run
+r29's. Releases 1.0 and 1.1 are built only at their own commits, and none of
+their views fits release 1.2. Run r29 was built once, at eight threads, so
+whether the flow repeats itself byte for byte on the mended RTL was not
+checked.
 
 .. list-table::
    :header-rows: 1
@@ -564,53 +589,49 @@ eight threads (runs r20, r22 and r25), and no other thread count was tried.
 The SRAM views of the kit are typical-only, so timing through them in the
 Liberty views is an estimate.
 
-Release 1.1
+Release 1.2
 ~~~~~~~~~~~
 
-Release 1.1 changes only logic inside the block. Its sign-off
-(``signoff/dpd_eco1.toml``) holds the ports, pin shapes, pin order, outline,
-clock trees and the placement of release 1.0's cells to the release 1.0
-layout, apart from the cells of the patch, so the pin table and the outline
-above hold for both releases. ``make signoff`` builds the ECO
-after release 1.0, writes its views into ``build/handoff-eco1`` with the same
-file names as the table above, and runs ``signoff run
-signoff/dpd_eco1.toml --record`` and the project's checks on the ECO's layout.
-Sign-off's rebuilt check compares the LEF and both Liberty views with the
-views of record in ``views/release-1.1``, which ``make eco1-views-of-record``
-copies from a hand-off of the ECO. The LEF is release 1.0's file. In the
-Liberty views, the AXI ready and valid outputs and cfr_ready leave up to
-95.6 ps later at SS and 50.9 ps at FF than in release 1.0's, and the setup
-of axi_rready and axi_bready grew by up to 45.4 ps. The cause of each arc's
-move was not traced. Sign-off holds every port to the
-budgets of "Dianthus-DPD interface", section "Port timing", in both
-releases, so a top built to those
-budgets needs no change, but you must take the views of the release that you
-integrate.
+Release 1.2 is placed and routed anew from the mended sources, not as an ECO on
+release 1.1's block. Its outline, pins and supply straps are release 1.1's,
+because run r29's ``dpd.lef`` is the same file as
+``views/release-1.1/dpd.lef``. You can therefore keep the abutment and the
+wires to the converter macro and the routes to the west and north pins. The
+netlist, SPEF, constraints and timing views all belong to the new layout, so
+you must take every view from release 1.2's folder. Against release 1.1's
+Liberty views, arcs move both ways by up to 116.2 ps at SS and 55.2 ps at FF
+(the setup of axi_wvalid, which shrank). Of the moves that cost your top time,
+axi_rvalid leaves up to 48.1 ps later (35.9 ps at FF), axi_arvalid needs 60.7
+ps more setup (29.9 ps at FF) and rst_tx_n needs 80.1 ps more hold (21.4 ps at
+FF). The cause of each arc's move was not traced. Sign-off holds every port to
+the budgets of "Dianthus-DPD interface", section "Port timing", in both
+releases, so a top built to those budgets needs no change, but you must take
+the views of the release that you integrate.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Release 1.0 (r25)
      - Release 1.1 (r27)
+     - Release 1.2 (r29)
    * - functional setup at SS
      - +23.9 ps
-     - +23.9 ps
+     - +24.9 ps
    * - functional hold at FF
      - +10.6 ps
-     - +10.6 ps
+     - +9.2 ps
    * - shift hold at FF
-     - +9.6 ps
      - +8.1 ps
+     - +7.9 ps
    * - smallest DAC lane margin to ±120 ps
-     - 85.2 ps
      - 85.0 ps
+     - 82.7 ps
    * - clk_cfg against clk_core at the crossings, SS and FF
-     - 9.4 ps later, 2.9 ps earlier
      - 9.9 ps later, 2.4 ps earlier
+     - 7.8 ps later, 2.3 ps earlier
    * - static IR drop, worst rail (estimate)
      - 1.44%
-     - 1.44%
+     - 1.46%
 
 Constraints
 ~~~~~~~~~~~
@@ -627,26 +648,31 @@ In scan shift mode every clock gate has SE held at 1, and OpenSTA then passes
 no clock through the kit's ICG cells, whose falling GCLK arc carries the
 condition ``(ENA) + (!ENA * SE)``. You must read the kit's SEQ libraries with
 that condition removed from the falling arc, as ``flow/handoff_libraries.tcl``
-does, or 4,021 endpoints behind the clock gates are left unconstrained (run
-r24's layout, read at SS).
+does, or 4,035 endpoints behind the clock gates are left unconstrained (run
+r29's layout, read at SS).
 
 Timing views
 ~~~~~~~~~~~~
 
 Each Liberty view is written in a session of its own corner, which reads the
 hand-off SPEF of that corner and the functional constraints without the lane
-clocks and without input drivers. On run r24's layout the views agree with the
-flat block, timed without derates, within 2.5 ps of setup at every port, and
-their clock insertion ranges are the flat block's. The views carry no on-chip
-variation, so you must allow for it at the top. The flat block with the 5%
-derates (10% on the SRAMs) reads setup at the ports up to 40.0 ps worse than
-the SS view and 21.8 ps worse than the FF view (axi_wvalid).
+clocks and without input drivers. On run r29's layout
+``make check-handoff-views`` finds the views within 0.01 ps of the flat block's
+setup, timed without derates, at every input and within 2.8 ps at every
+output, and their clock insertion ranges within 0.15 ps of the flat block's.
+The view keeps the wire from each output buffer to its pin as pin capacitance
+without its resistance, so an output reads early in the view by that wire's
+delay. This is largest at cfr_ready (2.8 ps at SS), whose buffer stands about
+17 µm from its pin. The views carry no on-chip variation, so you must allow
+for it at the top. The flat block with the 5% derates (10% on the SRAMs) reads
+setup at the ports up to 40.2 ps worse than the SS view and 22.4 ps worse than
+the FF view (axi_rvalid).
 
 A view holds one clock-to-output delay for each arc, that of the latest
 path. Hold on paths that start at the block's outputs therefore reads up to
-264 ps (SS) and 146 ps (FF) better in the view than in the block on run
-r24's layout (axi_rvalid). Time hold from the block's outputs flat, with
-``dpd.v`` and the SPEF.
+315 ps (SS) and 187 ps (FF) better in the view than in the block on run r29's
+layout (axi_rvalid). Time hold from the block's outputs flat, with ``dpd.v``
+and the SPEF.
 
 Each lane clock leaves dacN_clk through launch flops on clk_tx, and the view
 gives it clock-to-output arcs from clk_tx. Create the lane clocks at the top

@@ -284,3 +284,12 @@ the last full sign-off run, written by ``signoff run signoff/dpd.toml
      - 0 at global routing
      - 0 (router), 0 judged by sign-off's deck
      - 8,335.3 cells, 4,213.4 macros
+   * - r29
+     - d871ecf (release 1.2), clean clone, empty build
+     - GDS, hand-off and full sign-off on the held outline (213.84 × 106.92 µm): every check passes, the run's verdict failed only on r28's stale pending row; with the rows removed, the release verdict of the README
+     - +24.9 (sign-off, SS, clk_core)
+     - 0
+     - +7.9 (shift, FF); +9.2 (func, FF); 2,482 tree-stage and 121 global-route hold buffers
+     - 0 at global routing
+     - 0 (router), 0 judged by sign-off's deck
+     - 8,309.7 cells, 4,213.4 macros
