@@ -69,8 +69,8 @@ clean clone of commit d871ecf with an empty build folder
 (`runs/r29_release_1_2.rst`). Its layout holds the outline of RTL freeze, and
 every sign-off check passes. `signoff run signoff/dpd.toml --release` on
 r29's build, from commit 089877b with `signoff/pending` empty, ends in
-**SIGNOFF PASS** (30 checks passed; frozen, antenna,
-levels and faults not applicable). The figures below are r29's, and the views of record
+**SIGNOFF PASS** (30 checks passed; frozen, antenna, levels and faults not
+applicable). The figures below are r29's, and the views of record
 (`views/release-1.2`: LEF and the slow and fast Liberty views) are r29's
 hand-off. Every own check of `make signoff` passed on r29's layout: clocks,
 lanes, SLVT share, utilization, floorplan, scan shift (8 chains), hold
